@@ -69,11 +69,12 @@ $(eval $(call content_stamp,top_floorplan,$(TOP_FLOORPLAN_IN)))
 $(eval $(call content_stamp,top_place,flow/scripts/scan_stitch.tcl))
 $(eval $(call content_stamp,top_detail,flow/scripts/place_repair.tcl))
 $(eval $(call content_stamp,top_cts,constraints/girasol_rtu/func.sdc flow/girasol_rtu/backend.mk flow/scripts/clock_rc.tcl flow/scripts/cts_repair.tcl \
-                                    flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl))
+                                    flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_clock_trunk.tcl \
+                                    flow/scripts/top_clock_tune.tcl))
 $(eval $(call content_stamp,top_grt,flow/girasol_rtu/route.mk flow/scripts/top_grt_pre.tcl))
 
 .PHONY: all synth place handoff signoff tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route \
-        tile-final tile-views tile-report top-cts top-grt top-route top-final top-views images-routed \
+        tile-final tile-views tile-early-views tile-report top-cts top-grt top-route top-final top-views images-routed \
         top-synth top-floorplan top-place top-report flow-ci check-floorplan images clean
 
 all: handoff
@@ -145,6 +146,29 @@ $(TILE_RESULTS)/rtu_tile_typical.lib: $(TILE_RESULTS)/rtu_tile_slow.lib
 	  TYPICAL_LIB_FILES="$(TT_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_typical run
 
+# Early views: written from the tile's tree database, so that the top can be
+# synthesized, placed, given its tree and routed while the tile routes. The
+# routed views replace them from the top's ECO stage on, where the top is
+# timed again on the routed tile; the abstract must then be the same on every
+# routing layer (flow/scripts/compare_abstracts.py), or the top is stale.
+TILE_EARLY = $(BUILD)/rtu_tile/views_early
+
+$(TILE_EARLY)/rtu_tile_typical.lib: $(TILE_RESULTS)/4_cts.odb $(STAMPS)/tile_views.md5
+	for corner in fast slow; do \
+	  $(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" ABSTRACT_SOURCE=4_cts CORNERS=$$corner VIEWS_DIR=$(TILE_EARLY) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=early_views_$$corner run || exit 1; \
+	done
+	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" ABSTRACT_SOURCE=4_cts CORNERS=typical VIEWS_DIR=$(TILE_EARLY) \
+	  TYPICAL_LIB_FILES="$(TT_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=early_views_typical run
+
+tile-early-views: $(TILE_EARLY)/rtu_tile_typical.lib
+
+$(BUILD)/rtu_tile/abstract.match: $(TILE_EARLY)/rtu_tile_typical.lib $(TILE_RESULTS)/rtu_tile_typical.lib \
+                                  flow/scripts/compare_abstracts.py
+	python3 flow/scripts/compare_abstracts.py $(TILE_EARLY)/rtu_tile.lef $(TILE_RESULTS)/rtu_tile.lef > $@.new
+	mv $@.new $@
+
 tile-report: $(TILE_RESULTS)/3_place.odb
 	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" REPORT_STAGE=3_place CORNERS=slow \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_slow run
@@ -161,7 +185,7 @@ top-route:     $(TOP_RESULTS)/5_route.odb
 top-final:     $(TOP_RESULTS)/6_final.gds
 top-views:     $(TOP_RESULTS)/girasol_rtu_typical.lib
 
-$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top_synth.md5 $(TILE_RESULTS)/rtu_tile_typical.lib
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top_synth.md5 $(TILE_EARLY)/rtu_tile_typical.lib
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
@@ -187,21 +211,22 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_3_fillcell
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_route.sdc
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5 $(BUILD)/rtu_tile/abstract.match
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-finish do-gds
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-finish do-gds
 
 $(TOP_RESULTS)/girasol_rtu_slow.lib: $(TOP_RESULTS)/6_final.gds $(STAMPS)/tile_views.md5
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" ABSTRACT_SOURCE=6_final CORNERS=fast \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) ABSTRACT_SOURCE=6_final CORNERS=fast \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast run
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" ABSTRACT_SOURCE=6_final CORNERS=slow \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) ABSTRACT_SOURCE=6_final CORNERS=slow \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow run
 
 $(TOP_RESULTS)/girasol_rtu_typical.lib: $(TOP_RESULTS)/girasol_rtu_slow.lib
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" ABSTRACT_SOURCE=6_final CORNERS=typical \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) ABSTRACT_SOURCE=6_final CORNERS=typical \
 	  TYPICAL_LIB_FILES="$(TT_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_typical run
 

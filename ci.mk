@@ -54,7 +54,7 @@ ci-flow:
 
 # The top's synthesis reads the tile's views. CI stops the tile at placement,
 # so its views are written from the placed database, one corner a session,
-# and the top is synthesized by the flow directly, outside the dependency
+# also as the top's early views, and the top is synthesized by the flow directly, outside the dependency
 # chain of the routed tile.
 ci-top-synth: $(TILE_RESULTS)/3_place.odb
 	for corner in fast slow; do \
@@ -64,6 +64,9 @@ ci-top-synth: $(TILE_RESULTS)/3_place.odb
 	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" ABSTRACT_SOURCE=3_place CORNERS=typical \
 	  TYPICAL_LIB_FILES="$(TT_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_typical run
+	mkdir -p $(TILE_EARLY)
+	cp $(TILE_RESULTS)/rtu_tile.lef $(TILE_RESULTS)/rtu_tile_fast.lib $(TILE_RESULTS)/rtu_tile_slow.lib \
+	  $(TILE_RESULTS)/rtu_tile_typical.lib $(TILE_EARLY)/
 	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 

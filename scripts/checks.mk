@@ -115,4 +115,7 @@ check-scripts-fail:
 	  --tile-spef $(CHECK_CASES)/flat_tile.spef,hold fails)
 	@$(call expect_fail,flat-timing,$(PYTHON) scripts/check_flat_timing.py $(FLAT_CASE) \
 	  --tile-spef $(CHECK_CASES)/flat_tile_stale.spef,nets unannotated)
+	@$(call expect_fail,abstract,$(PYTHON) flow/scripts/compare_abstracts.py $(CHECK_CASES)/abstract_early.lef \
+	  $(CHECK_CASES)/abstract_moved.lef,pins differ)
+	@$(PYTHON) flow/scripts/compare_abstracts.py $(CHECK_CASES)/abstract_early.lef $(CHECK_CASES)/abstract_implant.lef
 	@echo "check-scripts-fail: every script failed on its bad input"

@@ -3,7 +3,9 @@
 # ============================================================================
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
-TILE_VIEWS   = $(PROJECT_DIR)/build/rtu_tile/results/asap7/rtu_tile/base
+# The tile's early views (from its tree database) serve synthesis to detailed
+# routing; the Makefile names the routed views from the ECO stage on.
+TILE_VIEWS  ?= $(PROJECT_DIR)/build/rtu_tile/views_early
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = girasol_rtu

@@ -44,6 +44,15 @@ dict for {pin corners} $pins {
 }
 puts [format "clk registers: %d, mean %.1f ps, from %.1f to %.1f ps" [dict size $pins] $mean $low $high]
 
+# Every register, the port registers among them, against a 30 ps window
+set beyond 0
+dict for {pin corners} $pins {
+  if {abs([sta::time_sta_ui [lindex [dict values $corners] 0]] - $mean) > 30.0} {
+    incr beyond
+  }
+}
+puts [format "clk registers beyond 30 ps of the mean: %d" $beyond]
+
 # ----------------------------------------------------------------------------
 # Macros and tiles
 # ----------------------------------------------------------------------------

@@ -88,6 +88,36 @@ proc chain_sink {block port} {
   }
 }
 
+# A scan output whose RTL tie had no port buffer is left driven straight by
+# the last flop of its chain; it gets a buffer of its own at the port, as the
+# flow gives every other output.
+proc buffer_scan_output {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1} {
+    return
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 922 "scan_stitch: no BUFx2_ASAP7_75t_L for the $port buffer"
+  }
+  set name [string map {[ _ ] {}} $port]
+  set out_net [odb::dbNet_create $block "${name}_port"]
+  set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+  $bterm disconnect
+  $bterm connect $out_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max([$box xCenter], [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$die yMin]), [$die yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 923 "scan_stitch: $port driven through [$buffer getName]"
+}
+
 # Instance names compare without the escapes that STA adds
 proc plain_name {name} {
   return [string map {\\ {}} $name]
@@ -217,6 +247,7 @@ if {[llength $tiles] == 0} {
   }
   set chain [concat [serpentine $west $band_height 1] [serpentine $east $band_height 0]]
   join_nets $block [stitch $source $chain] $sink
+  buffer_scan_output $block scan_out
   utl::info FLW 916 "scan_stitch: chain 0 holds [llength $chain] flops"
   return
 }
@@ -312,4 +343,5 @@ set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 set source [chain_source $block "scan_in\[16\]"]
 set sink   [chain_sink   $block "scan_out\[16\]"]
 join_nets $block [stitch $source $chain] $sink
+buffer_scan_output $block "scan_out\[16\]"
 utl::info FLW 921 "scan_stitch: chain 16 holds [llength $chain] reg_clk flops"

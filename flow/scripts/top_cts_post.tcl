@@ -57,4 +57,7 @@ foreach entry $::detached_clock_pins {
   utl::info FLW 984 "[[$clock_pin getInst] getName]/clk on [$best_net getName], [expr {$best_dist / 1000.0}] um away"
 }
 
+# Column chains tuned to the tiles' insertion delay (top_clock_tune.tcl)
+source $::env(FLOW_SCRIPTS_DIR)/top_clock_tune.tcl
+
 source $::env(FLOW_SCRIPTS_DIR)/cts_repair.tcl

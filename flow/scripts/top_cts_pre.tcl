@@ -62,6 +62,9 @@ if {$moved != 16} {
   utl::error FLW 985 "top_cts_pre: moved $moved root clock gates, expected 16"
 }
 
+# The clk trunk and the column taps (top_clock_trunk.tcl)
+source $::env(FLOW_SCRIPTS_DIR)/top_clock_trunk.tcl
+
 # The enables now cross the spine, so their nets are buffered again.
 estimate_parasitics -placement
 repair_design

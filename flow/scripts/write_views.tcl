@@ -4,7 +4,9 @@
 
 # Run with CORNERS naming one corner, in a session of its own. The level's
 # SDC is read afresh with TIMING_MODEL set, so the clock pin has no driving
-# cell that write_timing_model would count into every arc.
+# cell that write_timing_model would count into every arc. VIEWS_DIR, where
+# set, takes the views in place of the results folder: the early views of a
+# level that is not yet routed go there.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set view_corner $::env(CORNERS)
@@ -29,6 +31,11 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+set views_dir $::env(RESULTS_DIR)
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views_dir $::env(VIEWS_DIR)
+  file mkdir $views_dir
+}
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  $views_dir/$::env(DESIGN_NAME)_$view_corner.lib
+write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef
