@@ -31,6 +31,11 @@ TOP_RTL  = rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/stack_ram.sv 
 PIN_SCRIPTS = flow/scripts/pin_slots.tcl
 TOP_SCRIPTS = flow/scripts/top_geometry.tcl
 
+# The detailed router's result depends on its thread count, so each level's
+# routing and ECO run at a fixed count whatever NUM_CORES is.
+TILE_ROUTE_CORES := 8
+TOP_ROUTE_CORES  := 12
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -115,13 +120,14 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_1_grt
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb
-	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_2_route
+	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route
 
 $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
 	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_3_fillcell
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
-	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" NUM_CORES=$(TILE_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
 	$(TILE_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_route.sdc
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
@@ -206,13 +212,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_1_grt
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_2_route
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_3_fillcell
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5 $(BUILD)/rtu_tile/abstract.match
-	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) \
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 

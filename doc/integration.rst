@@ -101,7 +101,13 @@ SDC            constraints for modes ``func`` and ``shift``
 =============  ===============================================================
 
 The timing models are written from constraints without a driving cell on the
-clock pins, so an arc does not count a driver that the SoC provides. Figures
+clock pins, so an arc does not count a driver that the SoC provides. The LEF
+obstructs the whole outline on every layer from M1 to the level's top
+routing layer, whatever the stage it was written at: the top is placed and
+routed on the tile's early views (written from the tile's tree database, in
+``build/rtu_tile/views_early/``) while the tile routes, and is timed on the
+routed views from its ECO stage on, once
+``flow/scripts/compare_abstracts.py`` has found the two abstracts equal. Figures
 that rest on the SRAM's typical-only model (the stack paths' timing, the
 SRAM's 4 mW and the top's power and IR drop) are estimates.
 

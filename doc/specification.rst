@@ -410,7 +410,22 @@ quadrant registers see the clock at about the same time. Balancing only to the
 tile pins would leave a hold requirement of about 95 ps at FF on each tile
 input.
 
-9.4 Resets
+9.4 Clock trunk
+---------------
+
+``clk`` is distributed by a drawn trunk rather than by the tree builder
+alone. A binary trunk of BUFx24 along the spine centre, fed from a BUFx12 at
+the ``clk`` pin, ends in one tap for each of the eight tile columns. Each tap
+drives the root gates (ICGx4) of its column's two tiles and, where the column
+holds top registers, a chain of BUFx4 to the column's register net; the tree
+builder builds only those register trees and the ``reg_clk`` tree. The chain
+is as long as the tile's insertion delay requires, so the top's registers
+and the tiles' flops see the clock together, and a register and the tiles of
+its column share the trunk down to the tap, where the derates of the two
+sides part. Every top register, the port registers among them, arrives
+within 30 ps of the registers' mean at SS and FF.
+
+9.5 Resets
 ----------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous pins. Each passes through a

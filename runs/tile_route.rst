@@ -1,9 +1,9 @@
 .. ============================================================================
-.. tile_route.rst : tile clock tree, routing and GDS, runs T4 to T6
+.. tile_route.rst : tile clock tree, routing and GDS, runs T4 to T7
 .. ============================================================================
 
 =====================================================
-Runs T4 to T6: tile clock tree, routing and GDS
+Runs T4 to T7: tile clock tree, routing and GDS
 =====================================================
 
 1 T4: clock tree
@@ -130,3 +130,48 @@ applicable (the kit has no antenna rules) and one open item,
 scan flop, because the chain is stitched after the flow buffers the ports.
 Sign-off read setup +9.9 ps and hold +2.2 ps, the same as the flow, and
 11.2 mW for one tile on the sustained workload (an estimate).
+
+5 T7: rebuild with a buffered scan output
+=========================================
+
+The tile was rebuilt from synthesis on a new machine with one change:
+``flow/scripts/scan_stitch.tcl`` gives a scan output that the stitch leaves
+driven by the last flop of its chain a port buffer of its own
+(``scan_out_port_buffer``, a BUFx2 at the pin). Placement, the tree and
+routing ran as for T3 to T6. The detailed router converged with 0
+violations in 36 min 48 s on eight threads (the machine is faster than the
+one of T6, which took 1 h 37 min for the same work). The ECO stage found
+nothing to repair.
+
+.. code-block:: text
+
+   [INFO FLW-0923] scan_stitch: scan_out driven through scan_out_port_buffer
+   [INFO FLW-0991] eco: before, setup 13.4 ps, hold 4.6 ps
+   [INFO FLW-0992] eco: nothing to repair
+
+``flow/scripts/report_clock.tcl`` on the final database, one corner loaded:
+
+.. code-block:: text
+
+   SS: clk registers: 4976, mean 253.8 ps, from 223.1 to 284.7 ps
+       worst slack max 15.50, worst slack min 15.48
+   FF: clk registers: 4976, mean 147.4 ps, from 127.1 to 164.4 ps
+       worst slack max 125.24, worst slack min 4.58
+
+================================  ===============
+Figure                            T7 (routed)
+================================  ===============
+setup WNS at SS                   +13.4 ps (flow)
+hold, worst of SS and FF          +4.6 ps (flow)
+register clock arrival at SS      223.1 to 284.7 ps
+timing-model insertion at SS      198.8 to 272.3 ps rise (min, max)
+cells without fill and taps       52,806
+cell area with taps               6,824 um2
+DRC violations after routing      0
+================================  ===============
+
+The timing views of T7 carry a min and a max clock tree path (198.8 and
+272.3 ps at SS). The early views written from
+the tile's tree database gave 223.9 and 282.8 ps, so the top, tuned to their
+midpoint (253.3 ps), clocks its registers about 18 ps later than the routed
+tile's flops.

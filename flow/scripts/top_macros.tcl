@@ -70,6 +70,19 @@ set spine_low  [dict get $geometry spine_low]
 set spine_high [dict get $geometry spine_high]
 set ram_x [snap [expr {[$die xCenter]}] [expr {round(0.432 * $micron)}]]
 set ram_y [snap [expr {($spine_low + $spine_high - [$ram_master getHeight]) / 2}] [expr {round(0.27 * $micron)}]]
+
+# The SRAM's pins are 24 nm squares on M4 at its west edge, reached only
+# along M4, so each must sit on an M4 track: on the row grid alone they lay
+# 18 nm off their tracks and the detailed router found no path to them
+# (DRT-0255). The SRAM is moved down to the nearest position that puts its
+# pins on the track grid.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch  [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set pin_box   [lindex [[lindex [[$ram_master findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set ram_y [expr {$ram_y - (($ram_y + $pin_centre - $m4_origin) % $m4_pitch)}]
 place_macro -macro_name [$ram getName] -location [list [microns $ram_x] [microns $ram_y]] \
   -orientation R0 -exact
 $ram setPlacementStatus FIRM

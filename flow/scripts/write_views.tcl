@@ -31,6 +31,20 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# The abstract obstructs the whole outline on every layer from M1 to the
+# level's top routing layer, whatever the stage: the tile's routed wires
+# reach 36 nm nearer its south edge than its placed cells, and an early
+# abstract must give its parent the obstructions of the routed one.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach layer [[ord::get_db_tech] getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= 1 && $level <= $top_level} {
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+}
+
 set views_dir $::env(RESULTS_DIR)
 if {[info exists ::env(VIEWS_DIR)]} {
   set views_dir $::env(VIEWS_DIR)
