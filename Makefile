@@ -273,8 +273,10 @@ signoff: handoff
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
-flow-ci: $(TILE_RESULTS)/3_3_place_gp.odb
-	LEVEL=rtu_tile STAGE=3_3_place_gp $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+# The keep-outs are judged on the legal placement: the stitch puts the scan
+# output's port buffer at its pin, outside the core, until legalisation.
+flow-ci: $(TILE_RESULTS)/3_place.odb
+	LEVEL=rtu_tile STAGE=3_place $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(TILE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	LEVEL=rtu_tile STAGE=3_place $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
