@@ -32,6 +32,10 @@ P5    girasol_rtu     grt only     n/a        n/a          n/a       31,812     
 P6    girasol_rtu     grt only     n/a        n/a          n/a       126        n/a          n/a              top_congestion.rst
 P7    girasol_rtu     4_cts        -15.0      -457         +4.6      n/a        n/a          n/a              top_route.rst
 P8    girasol_rtu     5_1_grt      -53.0      -3,612       -69.6     0          n/a          n/a              top_route.rst
+T7    rtu_tile        6_final      +13.4      0            +4.6      0          0 (router)   6,824            tile_route.rst
+P9    girasol_rtu     4_cts        -8.8       -104         +4.0      n/a        n/a          n/a              top_clock.rst
+P10   girasol_rtu     5_1_grt      n/a        n/a          n/a       0          n/a          n/a              top_clock.rst
+P11   girasol_rtu     5_2_route    n/a        n/a          n/a       0          stopped      n/a              top_clock.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 

@@ -175,3 +175,16 @@ The timing views of T7 carry a min and a max clock tree path (198.8 and
 the tile's tree database gave 223.9 and 282.8 ps, so the top, tuned to their
 midpoint (253.3 ps), clocks its registers about 18 ps later than the routed
 tile's flops.
+
+``signoff run signoff/rtu_tile.toml --record`` on T7 (figures in
+``runs/signoff.csv``) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off read setup +15.5 ps and hold +4.6 ps, and 11.23 mW for one tile
+on the sustained workload (an estimate: its activity comes from a run
+without cell delays, so glitch power is left out). The run before it
+failed only ``electrical``, on the pending row for the scan output buffer
+that T7 had made obsolete; the row was removed.
