@@ -77,6 +77,7 @@ $(eval $(call content_stamp,top_cts,constraints/girasol_rtu/func.sdc flow/giraso
                                     flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_clock_trunk.tcl \
                                     flow/scripts/top_clock_tune.tcl))
 $(eval $(call content_stamp,top_grt,flow/girasol_rtu/route.mk flow/scripts/top_grt_pre.tcl))
+$(eval $(call content_stamp,top_final,flow/girasol_rtu/final.mk flow/scripts/top_final_rc.tcl))
 
 .PHONY: all synth place handoff signoff tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route \
         tile-final tile-views tile-early-views tile-report top-cts top-grt top-route top-final top-views images-routed \
@@ -222,7 +223,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5 $(
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-finish do-gds
 
 $(TOP_RESULTS)/girasol_rtu_slow.lib: $(TOP_RESULTS)/6_final.gds $(STAMPS)/tile_views.md5

@@ -91,8 +91,10 @@ specification's verification plan.
      - A tile insertion-delay budget of 180 ps at SS. The top drives each
        tile clock pin early by the delay in the tile's timing model.
      - sign-off timing and clocks at both corners on the routed top, flat
-       timing script. The routed tile carries 255 ps at SS (run T6), over the
-       budget, and the top's tree balances to it (run P7).
+       timing script. The routed tile carries 199 to 272 ps at SS (run T7),
+       over the budget. The top's trunk drives each column's tiles and the
+       column's registers from one tap, and each column's delay chain is
+       tuned to the tile's insertion delay (specification 9.4, run P9).
    * - R8
      - A read index registered in cycle 3 puts the origin operand in its
        register at the end of cycle 4 and ``nreq_valid`` in cycle 19,
@@ -117,8 +119,10 @@ specification's verification plan.
      - Not adopted as stated. Budgets are counted from the mean clock arrival
        at the port registers, where the path needs about 160 of 382 ps. Port
        registers must arrive within 30 ps of their mean.
-     - sign-off clocks check on the routed top. After the top's tree the
-       port registers lie 15 ps before to 101 ps after their mean (run P7).
+     - sign-off clocks check on the routed top. With the stock tree the
+       port registers lay 15 ps before to 101 ps after their mean (run P7);
+       with the column trunk every top register lies within 30 ps of the
+       mean at SS and FF after the tree (run P9).
    * - R11
      - An FP32 inverse x = 1 + 2^-11 - 2^-23 truncated to FP20 becomes 1.0,
        so the far x distance at the plane 1.5 is 1.5, below the near y

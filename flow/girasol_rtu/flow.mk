@@ -6,3 +6,4 @@ include $(LEVEL_CONFIG_DIR)config.mk
 include $(LEVEL_CONFIG_DIR)backend.mk
 include $(LEVEL_CONFIG_DIR)route.mk
 include $(LEVEL_CONFIG_DIR)../finish.mk
+include $(LEVEL_CONFIG_DIR)final.mk
