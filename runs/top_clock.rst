@@ -1,10 +1,10 @@
 .. ============================================================================
-.. top_clock.rst : top clock trunk and column taps, runs P9 to P11
+.. top_clock.rst : top clock trunk, routing and GDS, runs P9 to P12
 .. ============================================================================
 
-==================================================
-Runs P9 to P11: top clock trunk and column taps
-==================================================
+================================================
+Runs P9 to P12: top clock trunk, routing and GDS
+================================================
 
 The top was rebuilt from synthesis on a new machine, on the tile's early
 views (written from the tile's tree database, ``build/rtu_tile/views_early``)
@@ -141,3 +141,92 @@ M4 track grid (rd_out[30] at 160.170 um between the tracks at 160.140 and
 160.188 um). ``flow/scripts/top_macros.tcl`` now moves the SRAM down to the
 nearest position that puts its pins on M4 tracks (y = 151.440 um; rd_out[30]
 at 160.140 um), and the top was rebuilt from the floorplan (run P12).
+
+6 P12: routing, ECO and GDS
+===========================
+
+With the SRAM on track, P12 repeated the flow from the floorplan. The tree
+stage ended at WNS -6.0 ps, TNS -29 ps and hold +5.0 ps (flow, both corners
+on placement estimates) with 3,604 hold buffers; the column chains came to
+5 to 8 buffers and the column registers to 708.7 to 724.3 ps at SS.
+Global routing ended with no overflow in 15 min 38 s. Detailed routing on
+twelve threads converged in 1 h 18 min:
+
+.. code-block:: text
+
+   violations after each iteration: 26940 4714 3415 164 5 0
+
+The ECO stage (``flow/scripts/eco.tcl``, with the routed tile's views, after
+``compare_abstracts.py`` passed) extracted the routed top and repaired:
+
+.. code-block:: text
+
+   [INFO FLW-0991] eco: before, setup -64.7 ps, hold -43.0 ps
+   [INFO RSZ-0046] Found 423 endpoints with hold violations.
+       final |       0 |      44 |            0 |    +0.0% | -13.334 | -23.525 | u_ray_loader/load_ray[53]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+       final |       0 |      37 |        0 |      0 |     0 |    +0.0% |  -19.546 |   -44201.1 |      -20.3 |      2 | u_node_input/u_ready/ready$_SDFF_PP0_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO FLW-0993] eco: 434 cells changed, 909 nets rerouted
+
+The reroute converged in five iterations (2716 216 149 1 0). The final
+report first stopped on the M8 and M9 straps, which the platform gives no
+resistance (PSM-0021), and the GDS merge on the tile, which the merge list
+lacked; ``flow/girasol_rtu/final.mk`` now supplies both. The final report's
+own IR analysis read a worst drop of 5.89% on VDD with the flow's sources.
+
+================================  ====================
+Figure                            P12 (routed)
+================================  ====================
+top cells without fill and taps   51,720
+macros                            16 tiles, 1 SRAM
+detailed-route violations         0
+cell area, fill and taps aside    7,933 um2
+setup at SS, sign-off report      -9.9 ps
+hold at SS and FF, sign-off       -50.6 ps and -36.8 ps
+================================  ====================
+
+Read with the routed parasitics by ``flow/scripts/report_clock.tcl``, one
+corner loaded:
+
+.. code-block:: text
+
+   SS: clk registers: 9398, mean 643.5 ps, from 592.6 to 679.8 ps
+       clk registers beyond 30 ps of the mean: 438
+   FF: clk registers: 9398, mean 407.2 ps, from 379.4 to 428.9 ps
+       clk registers beyond 30 ps of the mean: 0
+
+The column register trees, tuned within 30 ps on placement estimates, spread
+to 51 ps before and 36 ps after the mean at SS once routed. The chains should
+be tuned again on the routed extraction, as an ECO step.
+
+7 P12 sign-off
+==============
+
+``signoff run signoff/girasol_rtu.toml --record`` on P12. Its timing reports
+(mode ``func``):
+
+.. code-block:: text
+
+   SS setup -9.9 ps   node_valid (input port) -> u_node_input/u_ready/ready$_SDFF_PP0_
+   SS hold  -50.6 ps  ray_data[78] (input port) -> u_ray_loader/load_ray[78]$_DFF_P_
+   FF hold  -36.8 ps  ray_data inputs -> u_ray_loader/load_ray
+
+Failing items, each now in ``signoff/pending`` with its cause:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 2618 pins over; worst quadrants[2].u_broadcast/_0882_/Y 0.6185 ns (at most 0.32)
+                      capacitance/func/SS: 7 pins over; worst quadrants[0].u_broadcast/_1125_/Y 98.33 fF (at most 92.16)
+   FAIL  equiv        macros: 16 of 10043 macro inputs differ from the synthesised netlist: tiles[9].u_tile/scan_in, ...
+   FAIL  rtl          macros: 16 of 10043 macro inputs differ from the RTL: tiles[9].u_tile/scan_in, ...
+   FAIL  structure    unread_input: 40 unread inputs not listed: node_data[120] ... (reserved fields)
+   FAIL  crossings    unlisted/func: 732 crossings with no [[crossing]] entry
+   FAIL  sdc          output_delay/func: scan_out[16]: no [[timing.port]] gives output_ns
+
+``structure``, ``crossings`` and ``sdc`` failed on the configuration: the
+node word's reserved bits are now listed as unread inputs, the resets, the
+register port's handshake and ``test_mode`` have ``[[crossing]]`` entries,
+and ``scan_out[16]`` has a functional port entry. A run of
+``--only structure,crossings`` with the new entries passed both (8 of 8
+crossings); the ``sdc`` entry is described below with its own run.

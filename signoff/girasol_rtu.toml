@@ -47,6 +47,13 @@ output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# The last scan output leaves the reg_clk chain and keeps its shift budget in
+# the functional SDC too.
+[[timing.port]]
+name      = "scan_out[16]"
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name     = "*"
 modes    = ["func"]
@@ -76,3 +83,51 @@ reason = "scan flops and the chains are inserted after synthesis"
 what   = "constant_output"
 names  = ["leaf_data[57]", "leaf_data[58]", "leaf_data[59]", "leaf_data[60]", "leaf_data[61]", "leaf_data[62]", "leaf_data[63]"]
 reason = "reserved bits of the leaf word, zero by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["node_data[120]", "node_data[121]", "node_data[122]", "node_data[123]", "node_data[124]", "node_data[125]",
+          "node_data[126]", "node_data[127]", "node_data[480]", "node_data[481]", "node_data[482]", "node_data[483]",
+          "node_data[484]", "node_data[485]", "node_data[486]", "node_data[487]", "node_data[488]", "node_data[489]",
+          "node_data[490]", "node_data[491]", "node_data[492]", "node_data[493]", "node_data[494]", "node_data[495]",
+          "node_data[496]", "node_data[497]", "node_data[498]", "node_data[499]", "node_data[500]", "node_data[501]",
+          "node_data[502]", "node_data[503]", "node_data[504]", "node_data[505]", "node_data[506]", "node_data[507]",
+          "node_data[508]", "node_data[509]", "node_data[510]", "node_data[511]"]
+reason = "reserved fields of the node word ([127:120] and [511:480]), ignored by the interface specification (section 3.1)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage"]
+reason = "asynchronous reset pin through the clk two-flop reset synchronizer (specification 9.5)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.stage"]
+reason = "asynchronous reset pin through the reg_clk two-flop reset synchronizer (specification 9.5)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_registers.acknowledge"]
+reason = "register-port request and acknowledge levels, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_write", "u_reg_port.request_data", "u_reg_port.request_address"]
+to     = ["u_registers.access_write", "u_registers.access_data", "u_registers.access_address"]
+reason = "request fields held from before the request rises until the acknowledge returns, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.acknowledge_data"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "read data held while the acknowledge is high, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode changes only on entry to test, with both clocks stopped, and is 0 in functional operation (specification 10)"

@@ -10,21 +10,25 @@ control, the 256x64 stack SRAM and the leaf, update, ray, result and register
 ports. The design is ASAP7 SystemVerilog, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Top after its clock tree: sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_cts.png)
+![Routed top (run P12): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_route.png)
 
 ## Status
 
 The RTL of both levels is complete at full size (`PACKETS` = 8) and frozen at
 commit 6f7ed99. The benches reach 100% of lines and branches at both levels.
-The tile (`rtu_tile`) is routed to GDS, and its whole `signoff` run ends
-`SIGNOFF OPEN` with 25 checks passed and one open item, its `scan_out` port
-buffer, which stands in `signoff/pending`. The top
-(`girasol_rtu`) has its clock tree on the 84 um spine and routes globally with
-no overflow, but repair at global route was stopped on hold into the tiles
-(run P8), so the top has no detailed routing or GDS, it has not been judged
-by `signoff` after placement, and nothing is signed off. Both levels are about twice their
-planned cell counts (`runs/tile_size.rst`), and the sustained throughput
-misses its goal by two slipped cycles in 4,418 (`runs/throughput.rst`).
+The tile (`rtu_tile`) is routed to GDS and signed off: its whole `signoff`
+run ends `SIGNOFF PASS rtu_tile` with 26 checks passed (run T7,
+`runs/signoff.csv`). The top (`girasol_rtu`) is routed to GDS with sixteen
+tile copies and the stack SRAM, on a drawn clock trunk with one tap for each
+tile column (specification 9.4, `runs/top_clock.rst`); its `signoff` run (run P12) was stopped before its drc, slack, clocks and
+levels checks finished, and it fails on slew and capacitance, on the
+equivalence of the tiles' scan inputs and on three configuration items since
+mended, while its timing reports show setup and hold misses at port
+registers; each open item stands with its figure and cause in
+`signoff/pending`, and the block is not signed off. Both levels are
+about twice their planned cell counts (`runs/tile_size.rst`), and the
+sustained throughput misses its goal by two slipped cycles in 4,418
+(`runs/throughput.rst`).
 
 The table below gives each target of the specification against the latest
 measured figure and the run that made it. Timing is at SS (0.63 V, 100 C)
@@ -34,36 +38,39 @@ typical-only model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock at SS, tile | 909 ps, WNS >= 0 | +9.9 ps routed (`signoff`, both modes and corners pass) | T6, `runs/signoff.csv` |
-| Hold, tile | >= 0 | +2.2 ps (`signoff`) | T6, `runs/signoff.csv` |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | -15.0 ps after the tree, -53.0 ps at global route (port-register paths) | P7, P8 |
-| Hold, top | >= 0 | +4.6 ps after the tree (estimates), -69.6 ps into the tiles at global route | P7, P8 |
-| Tile insertion delay | 180 ps at SS | 255 ps (timing view), registers 217 to 266 ps | T6 |
-| Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top -15 to +101 ps, 118 of 960 beyond | T6, P7 |
-| Global-route overflow | 0 | tile 0; top 0 after the tree (126 on placement alone) | T5, P6, P8 |
-| DRC, LVS, antennas, tile | clean | `signoff` drc, lvs and routing pass; antenna not applicable (the kit has no antenna rules) | `signoff` rtu_tile, `runs/signoff.csv` |
-| DRC, LVS, top | clean | not run (no top GDS) | |
-| Static IR drop | <= 3% (1% tile, 2% top) | tile passes `signoff` ir (flow estimate 0.48%); top not run | T6 |
+| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps routed (`signoff`, both modes and corners pass) | T7, `runs/signoff.csv` |
+| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, `runs/signoff.csv` |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | -9.9 ps at SS (`signoff`, input `node_valid` into the node ready register) | P12 |
+| Hold, top | >= 0 | -50.6 ps at SS, -36.8 ps at FF (`signoff`, `ray_data` inputs into the ray loader) | P12 |
+| Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max), registers 223.1 to 284.7 ps | T7 |
+| Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top every register within 30 ps after the tree on placement estimates (P12); routed, 51 ps before to 36 ps after at SS, 438 of 9,398 beyond (flow extraction); the `signoff` clocks check did not finish | T7, P12 |
+| Global-route overflow | 0 | tile 0; top 0 | T7, P12 |
+| DRC, LVS, antennas, tile | clean | `signoff` drc, lvs and routing pass; antenna not applicable (the kit has no antenna rules) | T7, `runs/signoff.csv` |
+| DRC, LVS, top | clean | `signoff` lvs and routing pass (metal and vias traced to the cells' pins); `signoff` drc did not finish (127 of 518 windows when the run was stopped) | P12 |
+| Static IR drop | <= 3% (1% tile, 2% top) | tile and top pass `signoff` ir (top sources: the 34 and 35 M9 pin shapes of VDD and VSS) | T7, P12 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.993 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
 | Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff` mutants |
 | Mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 with the tile-pin bench; 21 of 30 and 13 of 20 by the top bench alone | `signoff` mutants |
-| Tile cells | about 25,000 | 48,974 (synthesis), 52,748 routed | T1, T6 |
-| Top cells of its own | about 15,000 | 52,255 after the tree | P7 |
-| Tile utilization | 58% | 58.0% at the outline, 62% routed | T3, T6 |
+| Tile cells | about 25,000 | 48,974 (synthesis), 52,806 routed | T1, T7 |
+| Top cells of its own | about 15,000 | 51,720 routed (fill, taps and macros aside) | P12 |
+| Tile utilization | 58% | 58.0% at the outline, 62% routed | T3, T7 |
 | Channels between tiles | <= 10 um | 7.18 um | P6 |
-| SLVT share | <= 25% of cells | tile 0.5%, top 0.6%, block 0.5% | `make check-vt` |
-| Register file by hierarchy | reported | 1,263.3 um2 routed, worst read path +634 ps (ideal clocks, placement estimates) | `make check-regfile` |
-| Idle power | <= 15% of full load | 9.2% (26.94 of 291.72 mW, routed tile, top after the tree, estimate) | `make check-idle-power` |
-| Scan shift | every chain | 17 chains, 89,103 flops, pass (placed top, routed tile) | `make check-scan` |
+| SLVT share | <= 25% of cells | tile 0.6%, top 3.2%, block 0.7% | T7, P12, `make check-vt` |
+| Register file by hierarchy | reported | 1,263.3 um2 routed, worst read path +633 ps (ideal clocks, routed tile) | `make check-regfile` |
+| Idle power | <= 15% of full load | 9.2% (26.94 of 291.72 mW, routed tile T6, top after the tree P7, estimate); not repeated on T7 and P12 | `make check-idle-power` |
+| Scan shift | every chain | 17 chains, 89,103 flops, pass (top after the tree, routed tile) | P12, T7, `make check-scan` |
 | Four-state reset | no unknown control output | RTL pass; netlists of the top after the tree and the routed tile pass (368 samples) | `make check-fourstate` |
-| Flat timing | both levels | not run on a routed top; ideal-clock stand-in passes | `make check-flat-timing` |
+| Flat timing | both levels | routed netlists and SPEF, every tile copy: setup -49.3 ps at SS into the tiles (10 endpoints), hold +0.4 ps at FF; port paths are false-pathed in the flat view | P12, T7, `make check-flat-timing` |
 
 Runs are recorded in `runs/runs.rst`, with a record for each run that decided
-something. The design is not signed off: the top has no detailed routing or
-GDS, so its layout, timing, power and deck checks have not run, and the
-specification's limits are not met at the top's port registers.
+something. The design is not signed off. The tile passes its whole
+`signoff` run. The top's run (P12, `runs/top_clock.rst`) fails on the slew
+and capacitance of the quadrant broadcast nets and the equivalence of the
+tiles' scan inputs, its timing reports show misses at port registers, and
+its drc, slack, clocks and levels checks did not finish before the run was
+stopped; the open items stand in `signoff/pending`.
 
 ## Layout of the repository
 
