@@ -203,8 +203,17 @@ be tuned again on the routed extraction, as an ECO step.
 7 P12 sign-off
 ==============
 
-``signoff run signoff/girasol_rtu.toml --record`` on P12. Its timing reports
-(mode ``func``):
+``signoff run signoff/girasol_rtu.toml --record`` on P12 was stopped at the
+session's end, after 26 checks had reported and before drc, slack, clocks,
+exceptions, levels and record had. drc had judged 164 of its 518 windows,
+which held 142,486 markers, not yet analysed:
+
+.. code-block:: text
+
+   45519 'V4.M5.AUX.2'   30762 'V5.M6.AUX.2'   22847 'V2.M3.AUX.2'   11646 'LIG.S.4-5'
+   10950 'M4.S.5'         2364 'V6.S.1-2-3'     2140 'V1.S.4'         1434 'M5.S.5'
+
+Its timing reports (mode ``func``):
 
 .. code-block:: text
 

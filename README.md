@@ -46,7 +46,7 @@ typical-only model.
 | Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top every register within 30 ps after the tree on placement estimates (P12); routed, 51 ps before to 36 ps after at SS, 438 of 9,398 beyond (flow extraction); the `signoff` clocks check did not finish | T7, P12 |
 | Global-route overflow | 0 | tile 0; top 0 | T7, P12 |
 | DRC, LVS, antennas, tile | clean | `signoff` drc, lvs and routing pass; antenna not applicable (the kit has no antenna rules) | T7, `runs/signoff.csv` |
-| DRC, LVS, top | clean | `signoff` lvs and routing pass (metal and vias traced to the cells' pins); `signoff` drc did not finish (127 of 518 windows when the run was stopped) | P12 |
+| DRC, LVS, top | clean | `signoff` lvs and routing pass (metal and vias traced to the cells' pins); `signoff` drc did not finish: 142,486 markers in the 164 of 518 windows judged before the run was stopped, not yet analysed | P12 |
 | Static IR drop | <= 3% (1% tile, 2% top) | tile and top pass `signoff` ir (top sources: the 34 and 35 M9 pin shapes of VDD and VSS) | T7, P12 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.993 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
@@ -61,7 +61,7 @@ typical-only model.
 | Register file by hierarchy | reported | 1,263.3 um2 routed, worst read path +633 ps (ideal clocks, routed tile) | `make check-regfile` |
 | Idle power | <= 15% of full load | 9.2% (26.94 of 291.72 mW, routed tile T6, top after the tree P7, estimate); not repeated on T7 and P12 | `make check-idle-power` |
 | Scan shift | every chain | 17 chains, 89,103 flops, pass (top after the tree, routed tile) | P12, T7, `make check-scan` |
-| Four-state reset | no unknown control output | RTL pass; netlists of the top after the tree and the routed tile pass (368 samples) | `make check-fourstate` |
+| Four-state reset | no unknown control output | RTL pass; routed netlists of the top and the tile pass (368 samples) | P12, T7, `make check-fourstate` |
 | Flat timing | both levels | routed netlists and SPEF, every tile copy: setup -49.3 ps at SS into the tiles (10 endpoints), hold +0.4 ps at FF; port paths are false-pathed in the flat view | P12, T7, `make check-flat-timing` |
 
 Runs are recorded in `runs/runs.rst`, with a record for each run that decided
