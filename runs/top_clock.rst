@@ -238,4 +238,5 @@ node word's reserved bits are now listed as unread inputs, the resets, the
 register port's handshake and ``test_mode`` have ``[[crossing]]`` entries,
 and ``scan_out[16]`` has a functional port entry. A run of
 ``--only structure,crossings`` with the new entries passed both (8 of 8
-crossings); the ``sdc`` entry is described below with its own run.
+crossings), and a run of ``--only sdc`` with the port entry passed
+(21 of 21 items).

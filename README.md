@@ -23,7 +23,7 @@ tile copies and the stack SRAM, on a drawn clock trunk with one tap for each
 tile column (specification 9.4, `runs/top_clock.rst`); its `signoff` run (run P12) was stopped before its drc, slack, clocks and
 levels checks finished, and it fails on slew and capacitance, on the
 equivalence of the tiles' scan inputs and on three configuration items since
-mended, while its timing reports show setup and hold misses at port
+mended (structure, crossings and sdc pass in runs of their own), while its timing reports show setup and hold misses at port
 registers; each open item stands with its figure and cause in
 `signoff/pending`, and the block is not signed off. Both levels are
 about twice their planned cell counts (`runs/tile_size.rst`), and the
