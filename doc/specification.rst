@@ -451,8 +451,11 @@ restart with it. The register requester shares ``reg_rst_n``.
 10 Test
 =======
 
-Scan is full, with 17 chains. Chains 0 to 15 each run through one tile and a
-share of the top's ``clk`` flops, and chain 16 holds the ``reg_clk`` flops.
+Scan is full, with 17 chains. Chain i (0 to 15) enters tile i at
+``scan_in[i]``, so that the tile's scan input keeps the port that drives it in
+the RTL, and leaves the tile through a share of the top's ``clk`` flops, the
+nearest first, to ``scan_out[i]``. Chain 16 holds the ``reg_clk`` flops. No
+chain ends on the first stage of a synchronizer.
 Each tile has one chain with its own scan ports. ``scan_en`` opens every clock
 gate through its test enable. ``test_mode`` holds every synchronized reset
 inactive, which bypasses the reset synchronizers. Both pins are held at 0 in

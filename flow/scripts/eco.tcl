@@ -8,15 +8,31 @@
 # extract) that writes no database. This session then reads the database
 # afresh with that SPEF, and only if setup or hold misses at either corner
 # are cells repaired, the touched nets rerouted and the fill put back.
+# A level may add its own steps (ECO_LEVEL_TCL): level_eco_constraints, which
+# must read the level's SDC, runs once the SPEF is read; level_eco_repair,
+# which always asks for a repair pass, once incremental routing has begun;
+# and level_eco_after_hold after the flow's hold repair. Nets that such a
+# step rewires without new cells go in ::eco_nets to be rerouted.
 if {![info exists ::env(ECO_STEP)]} {
   set ::env(ECO_STEP) extract
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   set ::env(ECO_STEP) repair
 }
 
+# A level whose constraints are read again on the extraction (ECO_LEVEL_TCL)
+# is loaded with an empty SDC: OpenSTA cannot unset port delays that name a
+# reference pin.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_LEVEL_TCL)] && $::env(ECO_STEP) ne "extract"} {
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_empty.sdc w]
+  close $handle
+  load_design 5_3_fillcell.odb 5_4_eco_empty.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+}
+if {[llength [all_clocks]] > 0} {
+  set_propagated_clock [all_clocks]
+}
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 if {$::env(ECO_STEP) eq "extract"} {
@@ -30,6 +46,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+set ::eco_nets {}
+if {[info exists ::env(ECO_LEVEL_TCL)]} {
+  source $::env(ECO_LEVEL_TCL)
+}
+set level_repair [llength [info procs level_eco_repair]]
+if {[llength [info procs level_eco_constraints]]} {
+  level_eco_constraints
+}
+
 proc worst {side} {
   return [sta::worst_slack_cmd $side]
 }
@@ -39,7 +64,7 @@ set hold_before  [worst min]
 utl::info FLW 991 [format "eco: before, setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && !$level_repair} {
   utl::info FLW 992 "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -56,8 +81,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-if {$hold_before < 0} {
+if {$level_repair} {
+  level_eco_repair
+}
+if {[worst min] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+if {[llength [info procs level_eco_after_hold]]} {
+  level_eco_after_hold
 }
 if {[worst max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
@@ -89,6 +120,11 @@ foreach inst $touched {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net $::eco_nets {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] $net
   }
 }
 foreach net [dict values $nets] {

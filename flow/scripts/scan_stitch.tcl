@@ -207,6 +207,19 @@ proc first_stage {inst domain_of} {
   return 0
 }
 
+# Moves the last flop that is no synchronizer first stage to the chain's end
+proc end_on_safe_flop {chain domain_of index} {
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    if {![first_stage [lindex $chain $last] $domain_of]} {
+      break
+    }
+  }
+  if {$last < 0} {
+    utl::error FLW 920 "scan_stitch: every flop of chain $index is a synchronizer first stage"
+  }
+  return [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops and their clock domains
 # ----------------------------------------------------------------------------
@@ -268,12 +281,6 @@ foreach tile $tiles {
     utl::error FLW 917 "scan_stitch: no tile index in [$tile getName]"
   }
   dict set tile_of_index $index $tile
-  foreach pin {scan_in scan_out} {
-    set iterm [$tile findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-  }
 }
 
 # The top clk flops are split into sixteen equal shares by location: eight
@@ -313,33 +320,33 @@ for {set column 0} {$column < $columns} {incr column} {
   dict set share [lindex $pair 1 2] [lrange $band $half end]
 }
 
-# Each share ends at the flop nearest its tile scan input.
+# Each chain enters its tile first, so that the tile's scan_in keeps the
+# port that drives it in the RTL; the tile's scan_out then feeds the top
+# share, which starts at the flop nearest that pin and ends on its scan_out
+# port. No chain ends on the first stage of a synchronizer.
 dict for {index tile} $tile_of_index {
-  set pin_box [[$tile findITerm scan_in] getBBox]
+  set out_pin [$tile findITerm scan_out]
+  set pin_box [$out_pin getBBox]
   set keyed {}
   foreach entry [dict get $share $index] {
     lassign $entry x y inst
     lappend keyed [list [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}] $inst]
   }
-  set members [lmap entry [lsort -integer -decreasing -index 0 $keyed] {lindex $entry 1}]
-  set source [chain_source $block "scan_in\[$index\]"]
-  set sink   [chain_sink   $block "scan_out\[$index\]"]
-  [$tile findITerm scan_in] connect [stitch $source $members]
-  [$tile findITerm scan_out] connect $sink
-  utl::info FLW 919 "scan_stitch: chain $index holds [llength $members] top flops and [$tile getName]"
+  set members [end_on_safe_flop [lmap entry [lsort -integer -increasing -index 0 $keyed] {lindex $entry 1}] \
+    $domain_of $index]
+  set source [$out_pin getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_tile_${index}"]
+    $out_pin connect $source
+  }
+  set sink [chain_sink $block "scan_out\[$index\]"]
+  join_nets $block [stitch $source $members] $sink
+  buffer_scan_output $block "scan_out\[$index\]"
+  utl::info FLW 919 "scan_stitch: chain $index holds [$tile getName] and [llength $members] top flops"
 }
 
 # Chain 16 must not end on the first stage of a synchronizer.
-set chain [serpentine $register_flops $band_height 0]
-for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-  if {![first_stage [lindex $chain $last] $domain_of]} {
-    break
-  }
-}
-if {$last < 0} {
-  utl::error FLW 920 "scan_stitch: every reg_clk flop is a synchronizer first stage"
-}
-set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+set chain [end_on_safe_flop [serpentine $register_flops $band_height 0] $domain_of 16]
 set source [chain_source $block "scan_in\[16\]"]
 set sink   [chain_sink   $block "scan_out\[16\]"]
 join_nets $block [stitch $source $chain] $sink

@@ -7,9 +7,12 @@
 # trees reach the tile flops: the arrival at the tile clock pins plus the
 # insertion delay in the tile's slow timing view (midway between its min and
 # max clock tree paths, scaled by the SDC's 5% late derate). Arrivals are
-# read late at SS on placement estimates. Each round adds or removes whole
-# chain buffers by the measured delay of one; TOP_CLOCK_REG_OFFSET (ps) moves
-# the target later.
+# read late at SS on placement estimates, or, when the ECO stage sources this
+# with ::top_clock_tune_parasitics set to "loaded", on the routed extraction
+# already read (new chain nets then count without wire). Each round adds or
+# removes whole chain buffers by the measured delay of one;
+# TOP_CLOCK_REG_OFFSET (ps) moves the target later. A net that loses a chain
+# buffer is listed in ::eco_nets for the ECO stage to reroute.
 
 proc lib_insertion {path} {
   set handle [open $path]
@@ -114,6 +117,7 @@ proc chain_remove {c} {
   odb::dbInst_destroy $first
   odb::dbNet_destroy $between
   [$second findITerm A] connect $tap
+  lappend ::eco_nets $tap
   dict set ::column_chains $c [lrange $chain 1 end]
   return 1
 }
@@ -159,8 +163,15 @@ if {$tile_lib eq ""} {
 set insertion [lib_insertion $tile_lib]
 set offset [expr {[info exists ::env(TOP_CLOCK_REG_OFFSET)] ? $::env(TOP_CLOCK_REG_OFFSET) : 0.0}]
 
+proc tune_parasitics {} {
+  if {![info exists ::top_clock_tune_parasitics] || $::top_clock_tune_parasitics ne "loaded"} {
+    estimate_parasitics -placement
+  }
+}
+
+set ::eco_nets {}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+tune_parasitics
 
 set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rtu_tile" *] -filter "name == clk"]
 if {[llength $tile_pins] != 16} {
@@ -194,5 +205,5 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$changed == 0} {
     break
   }
-  estimate_parasitics -placement
+  tune_parasitics
 }

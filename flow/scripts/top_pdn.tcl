@@ -39,11 +39,14 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2
 # M6 and M8 run the same way, so the spine straps reach the mesh through M5
 # via stacks where M5 crosses M8. A full stack spans the 1.6 um strap and
 # its M6 and M7 landings block the horizontal tracks beneath every M8 strap,
-# so the stacks are cut to two rows.
+# so the stacks are cut to two rows. pdngen's default arrays put the 32 nm V6
+# and V7 cuts 34 nm apart, against the 45 nm that the kit's rules V6.S and
+# V7.S ask, so the cuts are pitched at 80 nm (two by two on a 120 nm strap).
+set stack_cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -53,7 +56,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 set channel_halo [expr {[dict get $geometry channel] / double($micron) / 2 + 0.5}]
 define_pdn_grid -name tiles -macro -cells rtu_tile -voltage_domains CORE \
   -halo [list $channel_halo 0.5 $channel_halo 0.5]
-add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2 -cut_pitch $stack_cut_pitch
 
 # ----------------------------------------------------------------------------
 # Stack SRAM: its M4 supply pins meet the spine M5 straps
