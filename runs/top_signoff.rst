@@ -67,3 +67,67 @@ by place and against the window each came from:
   late at SS on P12's final database (mean 671.3 ps, 67 beyond 30 ps);
   after the chain step 42 lay beyond 20 ps of their mean, and after the
   leaf step 1 (moved pins counted on their old wires).
+
+3 P13: placement to detailed routing
+====================================
+
+P13 was rebuilt from synthesis on the tile's early views (the stamps of the
+new scripts restart it at the floorplan; the early views were renewed, so
+synthesis ran again), with the changes above and the flow's settings of P12.
+Figures are the flow's, at SS late on placement estimates until routing.
+
+.. code-block:: text
+
+   scan_stitch: 16 chains of tile i and 586 to 588 top flops, chain 16 of 89 reg_clk flops
+   top_clock_tune (tree stage): tile pins 451.4 ps, insertion 253.3 ps (early view), target 717.4 ps;
+       column chains 7, 8, 6, 6, 5, 5 buffers, columns at 707.6 to 724.7 ps
+   tree stage repair: wns -5.2 ps, tns -10.2 ps, hold +4.9 ps (3,604 hold buffers)
+   global route: overflow 0, 17 min (M2 45.6%, M4 47.1% of derated resources)
+   detailed route: 27,098 violations after the first pass, 0 after the last, 1 h 25 min on 12 threads
+
+``make check-scan`` on P13's tree database (``SCAN_TOP=.../4_cts.odb``) with
+the routed tile: ``CHECK scan PASS 17 chains, lengths 5564 ... 5562 89,
+89103 of 89103 flops on chains``; each of chains 0 to 15 holds its tile's
+4,976 flops and 586 to 588 top flops, and ends on a top flop.
+
+4 P13: the ECO stage
+====================
+
+The first ECO run read its budgets on the routed extraction and found setup
+-99.1 ps and hold -59.1 ps. Its steps:
+
+.. code-block:: text
+
+   top_clock_tune (routed): tile pins 400.0 ps late, insertion 235.5 ps (routed view), target 647.3 ps;
+       chains of columns 2, 3, 4 lose 1, 2, 1 buffers; columns at 640.2 to 653.3 ps
+   port registers: 960, mean 651.1 ps late at SS; 20 beyond 20 ps, 19 hung on another leaf
+   repair_design: 2,713 slew and 2 capacitance misses; 439 buffers in 817 nets, 2,445 cells resized
+   flow hold repair: 286 buffers, RSZ-0064 (not all within margin)
+   hold step: 3, 3 and 1 buffers in three rounds, hold +5.0 ps
+   setup repair: 13 cells resized, setup +0.2 ps (new nets without parasitics)
+   3,234 cells changed, 6,334 nets to reroute
+
+Incremental global routing of the 6,334 nets then sat in FastRoute's maze
+loop (``mazeRouteMSMD`` under ``GlobalRouter::endIncremental``, read by
+gdb) for 55 minutes on one thread, and the run was stopped. A second run
+ended incremental routing with ``-congestion_iterations 5
+-allow_congestion`` (kept in ``eco.tcl``); it repeated every figure above
+and sat in the same loop for 11 minutes before it was stopped as well.
+
+The third run leaves slew out of the ECO stage (``top_eco.tcl``), so that it
+touches only the chains, the moved port registers and the timing repair.
+Slew on the routed wires stays open, to be repaired with margin at the
+placement and tree stages of the next run. The second and third runs took
+the SPEF of the first (``ECO_STEP=repair``), extracted from the same routed
+database.
+
+The third run:
+
+.. code-block:: text
+
+   port budgets count from quadrants[1].u_broadcast/tile_node_planes[52]$_DFF_P_/CLK (clk)
+   before: setup -99.1 ps, hold -59.1 ps; after the chains and port registers: setup -86.1 ps, hold -54.0 ps
+   flow hold repair: 247 endpoints, 31 buffers, RSZ-0064 at -1.4 ps (u_ray_loader/load_ray[54])
+   hold step: 3, 2 and 1 buffers in three rounds, hold +5.0 ps
+   setup repair: 23 cells resized, -13.3 ps left at u_ray_loader/load_slot[2] (RSZ-0062)
+   259 cells changed, 576 nets rerouted; incremental global routing ended at once, with congestion (GRT-0115)

@@ -134,7 +134,10 @@ foreach net [dict values $nets] {
   }
 }
 utl::info FLW 993 "eco: [llength $touched] cells changed, [dict size $nets] nets rerouted"
-global_route -end_incremental
+# Incremental global routing of a few thousand nets on the routed top sat in
+# its maze loop for an hour (run P13), so the ECO bounds its congestion
+# iterations and leaves what overflow remains to the detailed router.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Reroute and fill

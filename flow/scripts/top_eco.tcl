@@ -24,17 +24,15 @@ proc level_eco_constraints {} {
 # 2. Port registers more than 20 ps from their mean arrival are hung on the
 #    nearest leaf of the column trees that reaches them closer to the mean
 #    (rehang_port_registers below).
-# 3. Slew and capacitance are repaired on the routed wires, with 20% margin
-#    (with 10%, a trial on the previous run left 30 pins up to 4 ps over):
-#    the tree stage repaired them on placement estimates, and the quadrant
-#    broadcast nets, each spanning four tiles, came out over the slow
-#    corner's limit.
+# Slew is not repaired here. With repair_design at 20% margin (2,713 slew
+# misses; 439 buffers, 2,445 cells resized) the ECO had 6,334 nets to reroute,
+# and incremental global routing sat in its maze loop for over an hour
+# (run P13); slew is left to the placement and tree stages.
 proc level_eco_repair {} {
   set ::top_clock_tune_parasitics loaded
   source $::env(FLOW_SCRIPTS_DIR)/top_clock_tune.tcl
   rehang_port_registers
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  utl::info FLW 996 [format "top eco: after chains and design repair, setup %.1f ps, hold %.1f ps" \
+  utl::info FLW 996 [format "top eco: after the chains and port registers, setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
