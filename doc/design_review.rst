@@ -94,7 +94,9 @@ specification's verification plan.
        timing script. The routed tile carries 199 to 272 ps at SS (run T7),
        over the budget. The top's trunk drives each column's tiles and the
        column's registers from one tap, and each column's delay chain is
-       tuned to the tile's insertion delay (specification 9.4, run P9).
+       tuned to the tile's insertion delay (specification 9.4, run P9), and
+       tuned again in the ECO stage on the routed extraction against the
+       routed tile's view (run P13).
    * - R8
      - A read index registered in cycle 3 puts the origin operand in its
        register at the end of cycle 4 and ``nreq_valid`` in cycle 19,
@@ -122,7 +124,11 @@ specification's verification plan.
      - sign-off clocks check on the routed top. With the stock tree the
        port registers lay 15 ps before to 101 ps after their mean (run P7);
        with the column trunk every top register lies within 30 ps of the
-       mean at SS and FF after the tree (run P9).
+       mean at SS and FF after the tree (run P9). Routed, P12 spread to 438
+       registers beyond 30 ps at SS; P13, with the chains tuned again and 19
+       port registers moved to nearer-arriving leaves in the ECO stage, has
+       every register within 30 ps at SS (583.8 to 633.4 ps) and FF
+       (``flow/scripts/report_clock.tcl``).
    * - R11
      - An FP32 inverse x = 1 + 2^-11 - 2^-23 truncated to FP20 becomes 1.0,
        so the far x distance at the plane 1.5 is 1.5, below the near y

@@ -131,3 +131,26 @@ The third run:
    hold step: 3, 2 and 1 buffers in three rounds, hold +5.0 ps
    setup repair: 23 cells resized, -13.3 ps left at u_ray_loader/load_slot[2] (RSZ-0062)
    259 cells changed, 576 nets rerouted; incremental global routing ended at once, with congestion (GRT-0115)
+
+The detailed router took the third run's 576 nets from 1,390 violations to
+0. The flow's final report gives 262,420 instances: 205,550 fill, 5,238 taps,
+17 macros and 51,615 cells of the top's own (7,915.4 um2).
+
+5 P13: clocks, routed
+=====================
+
+``flow/scripts/report_clock.tcl`` on the final database with its SPEF, one
+corner loaded (mean of early and late):
+
+.. code-block:: text
+
+   SS: clk registers: 9398, mean 611.3 ps, from 583.8 to 633.4 ps
+       clk registers beyond 30 ps of the mean: 0
+       tiles[0].u_tile/clk: 362.8 ps   tiles[15].u_tile/clk: 368.9 ps   u_stack/u_stack_ram/u_ram/clk: 625.8 ps
+   FF: clk registers: 9398, mean 387.7 ps, from 373.0 to 405.8 ps
+       clk registers beyond 30 ps of the mean: 0
+       tiles[0].u_tile/clk: 240.3 ps   tiles[15].u_tile/clk: 241.8 ps   u_stack/u_stack_ram/u_ram/clk: 396.6 ps
+
+In P12 the same report read 592.6 to 679.8 ps at SS, 438 registers beyond
+30 ps. The chain step on the routed extraction and the moved port registers
+brought every top register within 30 ps of the mean at both corners.

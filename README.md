@@ -10,7 +10,7 @@ control, the 256x64 stack SRAM and the leaf, update, ray, result and register
 ports. The design is ASAP7 SystemVerilog, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top (run P12): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_route.png)
+![Routed top (run P13): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_route.png)
 
 ## Status
 
@@ -20,11 +20,12 @@ The tile (`rtu_tile`) is routed to GDS and signed off: its whole `signoff`
 run ends `SIGNOFF PASS rtu_tile` with 26 checks passed (run T7,
 `runs/signoff.csv`). The top (`girasol_rtu`) is routed to GDS with sixteen
 tile copies and the stack SRAM, on a drawn clock trunk with one tap for each
-tile column (specification 9.4, `runs/top_clock.rst`); its `signoff` run (run P12) was stopped before its drc, slack, clocks and
-levels checks finished, and it fails on slew and capacitance, on the
-equivalence of the tiles' scan inputs and on three configuration items since
-mended (structure, crossings and sdc pass in runs of their own), while its timing reports show setup and hold misses at port
-registers; each open item stands with its figure and cause in
+tile column (specification 9.4), whose chains the ECO stage tunes again on
+the routed extraction (run P13, `runs/top_signoff.rst`). Its `signoff` run on
+P13 passes equivalence with the RTL, crossings, lvs, ir, power, mutants and
+gatesim among others; it fails on slew and capacitance (no slew repair on the
+routed wires) and on a setup miss of 9.5 ps and hold misses up to 29.4 ps at
+port registers. Each open item stands with its figure and cause in
 `signoff/pending`, and the block is not signed off. Both levels are
 about twice their planned cell counts (`runs/tile_size.rst`), and the
 sustained throughput misses its goal by two slipped cycles in 4,418
@@ -40,11 +41,11 @@ typical-only model.
 | --- | --- | --- | --- |
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps routed (`signoff`, both modes and corners pass) | T7, `runs/signoff.csv` |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, `runs/signoff.csv` |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | -9.9 ps at SS (`signoff`, input `node_valid` into the node ready register) | P12 |
-| Hold, top | >= 0 | -50.6 ps at SS, -36.8 ps at FF (`signoff`, `ray_data` inputs into the ray loader) | P12 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | -9.5 ps at SS, one endpoint (`signoff`, input `ray_slot[2]` into the ray loader's slot register) | P13 |
+| Hold, top | >= 0 | -27.6 ps at SS, -25.2 ps at FF (`signoff`, `ray_data` inputs into the ray loader, 7 and 21 endpoints); shift mode -29.4 ps at SS (`rst_n` into the reset synchronizer) | P13 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max), registers 223.1 to 284.7 ps | T7 |
-| Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top every register within 30 ps after the tree on placement estimates (P12); routed, 51 ps before to 36 ps after at SS, 438 of 9,398 beyond (flow extraction); the `signoff` clocks check did not finish | T7, P12 |
-| Global-route overflow | 0 | tile 0; top 0 | T7, P12 |
+| Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top, routed: every one of 9,398 `clk` registers within 30 ps of the mean at SS (583.8 to 633.4 ps) and FF (373.0 to 405.8 ps), flow extraction | T7, P13 |
+| Global-route overflow | 0 | tile 0; top 0 | T7, P13 |
 | DRC, LVS, antennas, tile | clean | `signoff` drc, lvs and routing pass; antenna not applicable (the kit has no antenna rules) | T7, `runs/signoff.csv` |
 | DRC, LVS, top | clean | `signoff` lvs and routing pass (metal and vias traced to the cells' pins); `signoff` drc did not finish: 142,486 markers in the 164 of 518 windows judged before the run was stopped, not yet analysed | P12 |
 | Static IR drop | <= 3% (1% tile, 2% top) | tile and top pass `signoff` ir (top sources: the 34 and 35 M9 pin shapes of VDD and VSS) | T7, P12 |
@@ -54,23 +55,21 @@ typical-only model.
 | Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff` mutants |
 | Mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 with the tile-pin bench; 21 of 30 and 13 of 20 by the top bench alone | `signoff` mutants |
 | Tile cells | about 25,000 | 48,974 (synthesis), 52,806 routed | T1, T7 |
-| Top cells of its own | about 15,000 | 51,720 routed (fill, taps and macros aside) | P12 |
+| Top cells of its own | about 15,000 | 51,615 routed (fill, taps and macros aside) | P13 |
 | Tile utilization | 58% | 58.0% at the outline, 62% routed | T3, T7 |
 | Channels between tiles | <= 10 um | 7.18 um | P6 |
-| SLVT share | <= 25% of cells | tile 0.6%, top 3.2%, block 0.7% | T7, P12, `make check-vt` |
+| SLVT share | <= 25% of cells | tile 0.6%, top 3.2%, block 0.7% | T7, P13, `make check-vt` |
 | Register file by hierarchy | reported | 1,263.3 um2 routed, worst read path +633 ps (ideal clocks, routed tile) | `make check-regfile` |
-| Idle power | <= 15% of full load | 9.2% (26.94 of 291.72 mW, routed tile T6, top after the tree P7, estimate); not repeated on T7 and P12 | `make check-idle-power` |
-| Scan shift | every chain | 17 chains, 89,103 flops, pass (top after the tree, routed tile) | P12, T7, `make check-scan` |
-| Four-state reset | no unknown control output | RTL pass; routed netlists of the top and the tile pass (368 samples) | P12, T7, `make check-fourstate` |
+| Idle power | <= 15% of full load | 10.3% (30.78 of 297.47 mW, routed tile and top with their parasitics, estimate) | T7, P13, `make check-idle-power` |
+| Scan shift | every chain | 17 chains, 89,103 flops, pass (routed top and tile; each chain enters its tile first) | P13, T7, `make check-scan` |
+| Four-state reset | no unknown control output | RTL pass; routed netlists of the top and the tile pass (368 samples) | P13, T7, `make check-fourstate` |
 | Flat timing | both levels | routed netlists and SPEF, every tile copy: setup -49.3 ps at SS into the tiles (10 endpoints), hold +0.4 ps at FF; port paths are false-pathed in the flat view | P12, T7, `make check-flat-timing` |
 
 Runs are recorded in `runs/runs.rst`, with a record for each run that decided
 something. The design is not signed off. The tile passes its whole
-`signoff` run. The top's run (P12, `runs/top_clock.rst`) fails on the slew
-and capacitance of the quadrant broadcast nets and the equivalence of the
-tiles' scan inputs, its timing reports show misses at port registers, and
-its drc, slack, clocks and levels checks did not finish before the run was
-stopped; the open items stand in `signoff/pending`.
+`signoff` run. The top's run on P13 (`runs/top_signoff.rst`) fails on slew
+and capacitance, mostly on the quadrant broadcast nets, and on port timing;
+the open items stand in `signoff/pending`.
 
 ## Layout of the repository
 
