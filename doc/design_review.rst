@@ -128,7 +128,9 @@ specification's verification plan.
        registers beyond 30 ps at SS; P13, with the chains tuned again and 19
        port registers moved to nearer-arriving leaves in the ECO stage, has
        every register within 30 ps at SS (583.8 to 633.4 ps) and FF
-       (``flow/scripts/report_clock.tcl``).
+       (``flow/scripts/report_clock.tcl``), and the sign-off clocks check
+       passes its port-register window at every corner (one clock pin's
+       slew at TT stays open).
    * - R11
      - An FP32 inverse x = 1 + 2^-11 - 2^-23 truncated to FP20 becomes 1.0,
        so the far x distance at the plane 1.5 is 1.5, below the near y

@@ -37,7 +37,7 @@ P9    girasol_rtu     4_cts        -8.8       -104         +4.0      n/a        
 P10   girasol_rtu     5_1_grt      n/a        n/a          n/a       0          n/a          n/a              top_clock.rst
 P11   girasol_rtu     5_2_route    n/a        n/a          n/a       0          stopped      n/a              top_clock.rst
 P12   girasol_rtu     6_final      -9.9       n/a          -50.6     0          0 (router)   7,933            top_clock.rst
-P13   girasol_rtu     6_final      -9.5       -9.5         -27.6     0          0 (router)   7,915            top_signoff.rst
+P13   girasol_rtu     6_final      -9.5       -9.5         -29.4     0          0 (signoff)  7,915            top_signoff.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 

@@ -154,3 +154,61 @@ corner loaded (mean of early and late):
 In P12 the same report read 592.6 to 679.8 ps at SS, 438 registers beyond
 30 ps. The chain step on the routed extraction and the moved port registers
 brought every top register within 30 ps of the mean at both corners.
+
+6 P13 sign-off
+==============
+
+``signoff run signoff/girasol_rtu.toml --record -j 12`` on P13 (1 h 10 min;
+``runs/signoff.csv`` holds its 20 figures):
+
+.. code-block:: text
+
+   SIGNOFF FAIL girasol_rtu (not signed off): 20 passed; failed: equiv, rtl, drc, exceptions, levels, record;
+       open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The six failed checks failed only on their ``signoff/pending`` rows ("nothing
+fails under the pending row"): equiv and rtl pass with the chains entering
+their tiles first, drc passes on its 518 windows (275,932 markers, all in the
+19 rules that stock blocks break too), and exceptions, levels and record
+pass. The rows are removed. Open items, each in ``signoff/pending``:
+
+.. code-block:: text
+
+   slack       setup/func/SS -9.5 ps   ray_slot[2] -> u_ray_loader/load_slot[2] (1 endpoint)
+               hold/func/SS -27.6 ps, TT -24.3 ps, FF -25.2 ps   ray_data[78] -> u_ray_loader/load_ray[78] (7, 8, 21 endpoints)
+               hold/shift/SS -29.4 ps  rst_n -> u_reset_sync/stage[0]
+   clocks      slew/TT 62.1 ps (at most 60)  quadrants[0].u_broadcast/tile_ld_valid[1]/CLK (1 of 9,487 pins)
+   electrical  slew/SS 2,659 pins, worst 600.8 ps quadrants[2].u_broadcast/_0845_/Y; TT 532; FF 10
+               capacitance 6 to 7 pins, worst input849/Y 104.1 fF (at most 92.16)
+   goals       bench_tests_per_cycle 15.993 (at least 16)
+
+The clocks check passes its port-register window at every corner. The hold
+misses sit on port paths whose budgets sign-off counts from
+``u_node_input/west_children[80]``; the ECO stage read them from
+``quadrants[1].u_broadcast/tile_node_planes[52]`` before its chain step
+moved columns 2 to 4 earlier by 29 to 54 ps (section 4). In shift mode
+``rst_n`` is timed as a clocked input with a hold check; it is held inactive
+while shifting, and functional mode already bounds it without hold.
+
+7 P13: the project's own checks
+===============================
+
+``make -f scripts/checks.mk own-checks NETLIST="<top 6_final.v> <tile
+6_final.v>"`` on P13 and T7:
+
+.. code-block:: text
+
+   CHECK fourstate PASS RTL: no unknown control output in 368 samples after reset
+   CHECK fourstate PASS netlist: no unknown control output in 368 samples after reset
+   CHECK vt PASS rtu_tile 0.6%, girasol_rtu 3.2%, block 0.7% (limit 25%)
+   CHECK regfile PASS tile_regfile 1263.3 um2, 8437 cells, read-path slack 633 ps at SS
+   CHECK scan PASS 17 chains, lengths 5564 ... 5562 89, 89103 of 89103 flops on chains
+   CHECK idle-power PASS idle 30.78 mW is 10.3% of full load 297.47 mW (estimate at TT)
+   CHECK flat-timing FAIL setup fails by 23.9 ps at slow
+       setup at slow: worst -23.9 ps, TNS -38.3 ps, 2 violating endpoints; into tiles -23.9 ps, out of tiles 13.4 ps
+       hold at fast: worst 2.5 ps; into tiles 25.5 ps, out of tiles 9.8 ps
+
+Flat timing in P12 read -49.3 ps on 10 endpoints into the tiles. A likely
+cause, not yet traced path by path, is the spread of the tile's own clock
+tree (198.8 to 272.3 ps of insertion), which the tile's timing view folds
+into each pin's arc.

@@ -22,10 +22,12 @@ run ends `SIGNOFF PASS rtu_tile` with 26 checks passed (run T7,
 tile copies and the stack SRAM, on a drawn clock trunk with one tap for each
 tile column (specification 9.4), whose chains the ECO stage tunes again on
 the routed extraction (run P13, `runs/top_signoff.rst`). Its `signoff` run on
-P13 passes equivalence with the RTL, crossings, lvs, ir, power, mutants and
-gatesim among others; it fails on slew and capacitance (no slew repair on the
-routed wires) and on a setup miss of 9.5 ps and hold misses up to 29.4 ps at
-port registers. Each open item stands with its figure and cause in
+P13 failed only on six rows of `signoff/pending` that no longer fail (equiv,
+rtl, drc, exceptions, levels and record now pass; the rows are removed), and
+stays open on
+slew and capacitance (no slew repair on the routed wires), one clock pin's
+slew at TT (62.1 ps of 60), a setup miss of 9.5 ps and hold misses up to
+29.4 ps at port registers, and the throughput goal. Each open item stands with its figure and cause in
 `signoff/pending`, and the block is not signed off. Both levels are
 about twice their planned cell counts (`runs/tile_size.rst`), and the
 sustained throughput misses its goal by two slipped cycles in 4,418
@@ -47,8 +49,8 @@ typical-only model.
 | Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top, routed: every one of 9,398 `clk` registers within 30 ps of the mean at SS (583.8 to 633.4 ps) and FF (373.0 to 405.8 ps), flow extraction | T7, P13 |
 | Global-route overflow | 0 | tile 0; top 0 | T7, P13 |
 | DRC, LVS, antennas, tile | clean | `signoff` drc, lvs and routing pass; antenna not applicable (the kit has no antenna rules) | T7, `runs/signoff.csv` |
-| DRC, LVS, top | clean | `signoff` lvs and routing pass (metal and vias traced to the cells' pins); `signoff` drc did not finish: 142,486 markers in the 164 of 518 windows judged before the run was stopped, not yet analysed | P12 |
-| Static IR drop | <= 3% (1% tile, 2% top) | tile and top pass `signoff` ir (top sources: the 34 and 35 M9 pin shapes of VDD and VSS) | T7, P12 |
+| DRC, LVS, top | clean | `signoff` drc (518 of 2,590 windows drawn; 275,932 markers only in the 19 rules that stock blocks break too), lvs and routing pass | P13 |
+| Static IR drop | <= 3% (1% tile, 2% top) | tile and top pass `signoff` ir (top sources: the 34 and 35 M9 pin shapes of VDD and VSS) | T7, P13 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.993 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
@@ -63,13 +65,14 @@ typical-only model.
 | Idle power | <= 15% of full load | 10.3% (30.78 of 297.47 mW, routed tile and top with their parasitics, estimate) | T7, P13, `make check-idle-power` |
 | Scan shift | every chain | 17 chains, 89,103 flops, pass (routed top and tile; each chain enters its tile first) | P13, T7, `make check-scan` |
 | Four-state reset | no unknown control output | RTL pass; routed netlists of the top and the tile pass (368 samples) | P13, T7, `make check-fourstate` |
-| Flat timing | both levels | routed netlists and SPEF, every tile copy: setup -49.3 ps at SS into the tiles (10 endpoints), hold +0.4 ps at FF; port paths are false-pathed in the flat view | P12, T7, `make check-flat-timing` |
+| Flat timing | both levels | routed netlists and SPEF, every tile copy: setup -23.9 ps at SS into the tiles (2 endpoints, TNS -38.3 ps), hold +2.5 ps at FF; port paths are false-pathed in the flat view | P13, T7, `make check-flat-timing` |
 
 Runs are recorded in `runs/runs.rst`, with a record for each run that decided
 something. The design is not signed off. The tile passes its whole
-`signoff` run. The top's run on P13 (`runs/top_signoff.rst`) fails on slew
-and capacitance, mostly on the quadrant broadcast nets, and on port timing;
-the open items stand in `signoff/pending`.
+`signoff` run. The top's run on P13 (`runs/top_signoff.rst`) is open on slew
+and capacitance, mostly on the quadrant broadcast nets, one clock pin's slew,
+port timing and the throughput goal; those items stand in `signoff/pending`,
+whose other rows its run showed passing and which are removed.
 
 ## Layout of the repository
 
