@@ -60,4 +60,107 @@ foreach entry $::detached_clock_pins {
 # Column chains tuned to the tiles' insertion delay (top_clock_tune.tcl)
 source $::env(FLOW_SCRIPTS_DIR)/top_clock_tune.tcl
 
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+# Sign-off bounds the clock-pin slew at 60 ps at TT. In run P13 one routed
+# leaf of 13 registers spread over about 130 um reached 62.1 ps at TT, where
+# its placement estimate at SS read 88.6 ps; the estimate at SS runs about
+# 1.4 times the routed figure at TT. Each clock net with a register pin over
+# 55 ps here (SS, placement estimate) has its driver upsized, BUFx4 to BUFx8
+# to BUFx12 to BUFx16f, for up to three rounds. Where a pin is still over
+# 60 ps, the net's register pins over 50 ps get a BUFx8 of their own at
+# their centroid (buffer-driven nets only; tile and SRAM pins stay).
+proc clock_sinks_over {limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc clock_drivers_of {pins} {
+  set drivers {}
+  foreach pin $pins {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc repair_clock_pin_slew {} {
+  set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  estimate_parasitics -placement
+  set upsized 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [clock_sinks_over 55.0]
+    set changed 0
+    foreach name [clock_drivers_of $pins] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![dict exists $larger $master]} {
+        continue
+      }
+      replace_cell $cell [dict get $larger $master]
+      incr changed
+    }
+    utl::info FLW 987 "top_cts_post: clock slew round $round, [llength $pins] register pins over 55 ps, $changed drivers upsized"
+    incr upsized $changed
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  set block [ord::get_db_block]
+  set split 0
+  foreach name [clock_drivers_of [clock_sinks_over 60.0]] {
+    if {![string match BUFx* [get_property [get_cells $name] ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction==output"]]
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {$ref in {rtu_tile fakeram_256x64}} {
+        continue
+      }
+      if {[get_property $pin is_register_clock] && $slew ne "" && $slew > 50.0} {
+        lappend far $pin
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    incr split
+    set buffer_name "clk_slew_split_$split"
+    # insert_buffer appends a number to the names it is given
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $far \
+      -buffer_name $buffer_name -net_name "clk_slew_split_net_$split"]]
+    $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    utl::info FLW 988 "top_cts_post: [llength $far] register pins of $name on [$inst getName]"
+  }
+  estimate_parasitics -placement
+  set left [clock_sinks_over 55.0]
+  set worst 0.0
+  foreach pin $left {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  utl::info FLW 989 [format "top_cts_post: %d clock drivers upsized, %d nets split; %d register pins over 55 ps, worst %.1f ps" \
+    $upsized $split [llength $left] $worst]
+}
+repair_clock_pin_slew
+
 source $::env(FLOW_SCRIPTS_DIR)/cts_repair.tcl

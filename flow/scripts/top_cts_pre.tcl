@@ -65,8 +65,13 @@ if {$moved != 16} {
 # The clk trunk and the column taps (top_clock_trunk.tcl)
 source $::env(FLOW_SCRIPTS_DIR)/top_clock_trunk.tcl
 
-# The enables now cross the spine, so their nets are buffered again.
+# The enables now cross the spine, so their nets are buffered again. Every
+# signal net is also cut into wires of at most 100 um, with 30% slew and 20%
+# capacitance margins. In run P13 the quadrant broadcast nets (one inverter
+# to four tile pins about 280 um apart) read 350 ps here and 600 ps routed at
+# SS, against the 320 ps limit, and repair_design by slew alone reported them
+# repaired while leaving them as they were; the wire-length bound buffers them.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
 detailed_placement
 utl::info FLW 986 "top_cts_pre: $moved root clock gates placed at their tile clock pins"
