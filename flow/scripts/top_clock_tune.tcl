@@ -83,12 +83,22 @@ proc column_sinks {net_name} {
   return $pins
 }
 
+# The chain master is set by top_clock_trunk.tcl at the tree stage; a
+# session of its own (the ECO stage) sets it here. A new buffer's name skips
+# the names that an earlier session's chain buffers hold.
 proc chain_add {c} {
   set block [ord::get_db_block]
+  if {![info exists ::chain_master]} {
+    set ::chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  }
   set chain [dict get $::column_chains $c]
   set first [lindex $chain 0]
   set tap [[$first findITerm A] getNet]
   incr ::chain_serial
+  while {[$block findInst "clk_chain_${c}_t$::chain_serial"] ne "NULL" ||
+         [$block findNet "clk_chain_${c}_t${::chain_serial}_o"] ne "NULL"} {
+    incr ::chain_serial
+  }
   set name "clk_chain_${c}_t$::chain_serial"
   set inst [odb::dbInst_create $block $::chain_master $name]
   $inst setLocation {*}[$first getLocation]
