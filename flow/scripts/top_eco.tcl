@@ -237,3 +237,52 @@ proc level_eco_after_hold {} {
   utl::info FLW 998 "top eco: $inserted hold buffers in front of endpoints"
 }
 set ::hold_serial 0
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the ECO
+# ----------------------------------------------------------------------------
+# P14's ECO routing stopped two minutes in with DRT-1231 (a pin without an
+# access point: quadrants[3].u_broadcast/tile_ld_ray[78]/SE) on a net that
+# the ECO had not touched. eco.tcl's detailed_route is wrapped here: on
+# DRT-1231 the wires of each net named are destroyed and the router runs
+# again, up to 20 times. Any other error stops the stage.
+if {[llength [info commands ::top_eco_detailed_route]] == 0} {
+  rename ::detailed_route ::top_eco_detailed_route
+}
+proc ::detailed_route {args} {
+  set block [ord::get_db_block]
+  set log $::env(RESULTS_DIR)/5_4_eco_route_try.log
+  for {set try 1} {$try <= 20} {incr try} {
+    if {![catch {tee -file $log [list ::top_eco_detailed_route {*}$args]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      return -code error $message
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      utl::error FLW 966 "top eco: DRT-1231 without a pin name in $log"
+    }
+    foreach {line pin} $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 967 "top eco: no instance for the DRT-1231 pin $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 968 "top eco: no net on the DRT-1231 pin $pin"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 969 "top eco: routing try $try stopped on DRT-1231 at $pin; net [$net getName] is routed again"
+    }
+  }
+  utl::error FLW 959 "top eco: detailed routing still stopped on DRT-1231 after 20 tries"
+}
