@@ -130,7 +130,9 @@ specification's verification plan.
        every register within 30 ps at SS (583.8 to 633.4 ps) and FF
        (``flow/scripts/report_clock.tcl``), and the sign-off clocks check
        passes its port-register window at every corner (one clock pin's
-       slew at TT stays open).
+       slew at TT stays open). P13's port hold misses (-27.6 ps) came from
+       budgets that the ECO read before its chain step; the ECO now reads
+       them after it (run P14, not yet routed to the end).
    * - R11
      - An FP32 inverse x = 1 + 2^-11 - 2^-23 truncated to FP20 becomes 1.0,
        so the far x distance at the plane 1.5 is 1.5, below the near y

@@ -38,6 +38,7 @@ P10   girasol_rtu     5_1_grt      n/a        n/a          n/a       0          
 P11   girasol_rtu     5_2_route    n/a        n/a          n/a       0          stopped      n/a              top_clock.rst
 P12   girasol_rtu     6_final      -9.9       n/a          -50.6     0          0 (router)   7,933            top_clock.rst
 P13   girasol_rtu     6_final      -9.5       -9.5         -29.4     0          0 (signoff)  7,915            top_signoff.rst
+P14   girasol_rtu     6_final      -85.1      n/a          -7.5      0          1,285 (ECO)  n/a              top_p14.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -45,4 +46,5 @@ Hold is the worst hold slack with ideal clocks, read at the slow corner, until
 a clock tree exists. Area is the placed standard-cell area of the level's own cells (tiles and the
 SRAM excluded at the top). T1's area is the synthesized cell area. The
 timing of P12 and P13 is sign-off's (``signoff`` slack, both modes, every
-corner), not the flow's.
+corner), not the flow's. P14's is sign-off's slack check alone, on a final
+database whose ECO routing left 1,285 router violations (provisional).

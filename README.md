@@ -28,7 +28,20 @@ stays open on
 slew and capacitance (no slew repair on the routed wires), one clock pin's
 slew at TT (62.1 ps of 60), a setup miss of 9.5 ps and hold misses up to
 29.4 ps at port registers, and the throughput goal. Each open item stands with its figure and cause in
-`signoff/pending`, and the block is not signed off. Both levels are
+`signoff/pending`, and the block is not signed off. Run P14 (`runs/top_p14.rst`)
+restarts the top at the tree stage with the fixes for those items: every
+signal wire bounded at 100 um before the tree, clock drivers of slow clock
+pins upsized after it, and the ECO's port budgets read after its chain step.
+It routed with 0 overflow and 0 router violations, but its ECO routing
+stopped twice on pins without access points (DRT-1231) and the third try
+ended with 1,285 router violations, so P14 has no clean GDS and no whole
+sign-off run, and the figures below are P13's. Sign-off's slack, clocks and
+electrical checks alone on P14 (provisional) read 151 slew pins at SS
+(worst 424.4 ps) and none over the capacitance limit, against P13's 2,659
+and 7, but setup -85.1 ps on 73 port inputs that the ECO's hold cells
+slowed. The shift-mode SDC now bounds `rst_n`
+without hold; `signoff` slack alone on P13 with it reads shift-mode hold
+-27.6 ps on `ray_data[78]`, where it read -29.4 ps on `rst_n`. Both levels are
 about twice their planned cell counts (`runs/tile_size.rst`), and the
 sustained throughput misses its goal by two slipped cycles in 4,418
 (`runs/throughput.rst`).
@@ -44,7 +57,7 @@ typical-only model.
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps routed (`signoff`, both modes and corners pass) | T7, `runs/signoff.csv` |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, `runs/signoff.csv` |
 | Compute clock at SS, top | 909 ps, WNS >= 0 | -9.5 ps at SS, one endpoint (`signoff`, input `ray_slot[2]` into the ray loader's slot register) | P13 |
-| Hold, top | >= 0 | -27.6 ps at SS, -25.2 ps at FF (`signoff`, `ray_data` inputs into the ray loader, 7 and 21 endpoints); shift mode -29.4 ps at SS (`rst_n` into the reset synchronizer) | P13 |
+| Hold, top | >= 0 | -27.6 ps at SS, -25.2 ps at FF (`signoff`, `ray_data` inputs into the ray loader, 7 and 21 endpoints); shift mode -29.4 ps at SS on `rst_n` in the whole run, and -27.6 ps on `ray_data[78]` with the present shift-mode SDC (`signoff` slack alone) | P13 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max), registers 223.1 to 284.7 ps | T7 |
 | Port registers about their mean | within 30 ps | tile passes `signoff` clocks; top, routed: every one of 9,398 `clk` registers within 30 ps of the mean at SS (583.8 to 633.4 ps) and FF (373.0 to 405.8 ps), flow extraction | T7, P13 |
 | Global-route overflow | 0 | tile 0; top 0 | T7, P13 |
