@@ -156,7 +156,9 @@ these figures provisional. The other checks were not run on P14.
    slack       setup/func/SS -85.1 ps, ray_data[125] -> u_ray_loader/load_ray[125] (73 endpoints)
                hold/func/FF and hold/shift/FF -7.5 ps, ray_data[118] -> u_ray_loader/load_ray[118] (5 endpoints);
                hold at SS and TT and every other setup item pass
-   clocks      CLOCKS_RESULT
+   clocks      clock-pin slew passes at every corner (P13: 62.1 ps at TT);
+               port_skew/func/SS/clk 46.4 ps (at most 45.45 ps): u_node_input/west_children[351] at 687.7 ps,
+               mean 641.3 ps, 1 of 960 port registers over
 
 Against P13 (2,659 slew pins at SS, worst 600.8 ps; 6 or 7 capacitance
 pins), the wire bound at the tree stage removed the broadcast nets' misses;
@@ -168,3 +170,8 @@ repair put on it, against budgets counted from
 in column 3. The ECO repaired hold and setup on its own view, which counted
 100 moved port registers on their old clock wires; the routed figures show
 that view too far from sign-off's to close port paths in one step.
+
+The port register over the window, ``west_children[351]``, is one of the two
+registers that the tree stage's clock-slew step moved onto a BUFx8 of its
+own (``clk_slew_split``), whose delay it now carries on top of its leaf's;
+the step split nets without regard to the port registers' window.

@@ -35,11 +35,13 @@ pins upsized after it, and the ECO's port budgets read after its chain step.
 It routed with 0 overflow and 0 router violations, but its ECO routing
 stopped twice on pins without access points (DRT-1231) and the third try
 ended with 1,285 router violations, so P14 has no clean GDS and no whole
-sign-off run, and the figures below are P13's. Sign-off's slack, clocks and
+sign-off run, and the figures below are P13's. `make` now builds P14; P13 was built by
+the flow as it stood at commit 83f7613. Sign-off's slack, clocks and
 electrical checks alone on P14 (provisional) read 151 slew pins at SS
 (worst 424.4 ps) and none over the capacitance limit, against P13's 2,659
-and 7, but setup -85.1 ps on 73 port inputs that the ECO's hold cells
-slowed. The shift-mode SDC now bounds `rst_n`
+and 7, and clock-pin slew passing at every corner, but setup -85.1 ps on 73
+port inputs that the ECO's hold cells slowed and one port register 46.4 ps
+from the mean (of 45.45). The shift-mode SDC now bounds `rst_n`
 without hold; `signoff` slack alone on P13 with it reads shift-mode hold
 -27.6 ps on `ray_data[78]`, where it read -29.4 ps on `rst_n`. Both levels are
 about twice their planned cell counts (`runs/tile_size.rst`), and the
