@@ -106,8 +106,9 @@ The ECO stage read the SPEF extracted from P14's routed database
    setup repair: 104 endpoints from -173.1 ps (quadrants[2].u_broadcast/tile_ld_valid[1]), 68 cells resized, +0.4 ps
    619 cells changed, 1,324 nets rerouted
 
-Setup and hold after the chain step count the moved registers' clocks on
-their old wires and the new chain nets without wire, so the -173.1 ps is a
+Setup and hold after the chain step read the moved registers' clock pins
+and the new chain nets on parasitics extracted before the moves (the new
+connections carry no wire), so the -173.1 ps is a
 figure of that step's own view; the routed figures are sign-off's
 (section 5).
 
@@ -168,7 +169,7 @@ port through two HB4xp67 hold cells (121.8 and 118.1 ps) that the ECO's hold
 repair put on it, against budgets counted from
 ``u_registers/access_address[15]`` in column 4 while ``load_ray[125]`` sits
 in column 3. The ECO repaired hold and setup on its own view, which counted
-100 moved port registers on their old clock wires; the routed figures show
+100 moved port registers on parasitics extracted before the moves; the routed figures show
 that view too far from sign-off's to close port paths in one step.
 
 The port register over the window, ``west_children[351]``, is one of the two
