@@ -447,6 +447,19 @@ def window_counts(samples, first, last):
     return inside[-1][1] - before[-1][1], sum(sample[2] for sample in inside), changes, len(inside)
 
 
+def window_traffic(text, capture, log):
+    """Port traffic that power_tb counted in a capture window."""
+    found = re.search(r"^WINDOW((?: \w+ \d+)+)$", text, re.MULTILINE)
+    if not found:
+        raise CheckFailure(f"the {capture} capture printed no WINDOW line, log {log}")
+    fields = found.group(1).split()
+    counts = {name: int(value) for name, value in zip(fields[::2], fields[1::2])}
+    missing = {"cycles", "nodes", "transfers", "busy", "reg_cycles"} - set(counts)
+    if missing:
+        raise CheckFailure(f"the {capture} WINDOW line has no {', '.join(sorted(missing))}, log {log}")
+    return counts
+
+
 def capture_activity(work, top_netlist, level):
     """Workload and idle captures of the top, and of every tile by replay."""
     (work / "models").mkdir(exist_ok=True)
@@ -485,69 +498,74 @@ def capture_activity(work, top_netlist, level):
     if level:
         replay = build(work / "replay", "power_replay", replay_sources, replay_config, arguments.jobs)
 
-    # windows and tile records from one workload run
-    records = work / "records"
-    records.mkdir(exist_ok=True)
-    for old in records.glob("*.rec"):
-        old.unlink()
-    text = run_simulation(simulation, ["+test=workload", f"+record_dir={records}"], work / "workload.log")
-    if not re.search(r"^BENCH PASS$", text, re.MULTILINE):
+    # The workload run gives the steady-state window and the tile records, and
+    # the idle run of its own gives the idle capture with its records.
+    records = {capture: work / f"records_{capture}" for capture in ("workload", "idle")}
+    for folder in records.values():
+        folder.mkdir(exist_ok=True)
+        for old in folder.glob("*.rec"):
+            old.unlink()
+    idle_vcd = work / "idle.vcd"
+    runs = [(["+test=workload", f"+record_dir={records['workload']}"], work / "workload.log"),
+            (["+test=workload", "+idle_run", f"+record_dir={records['idle']}", f"+dump_file={idle_vcd}",
+              f"+dump_ns={arguments.slice_ns:.3f}"], work / "idle_dump.log")]
+    with ThreadPoolExecutor(max_workers=min(2, arguments.jobs)) as pool:
+        workload_text, idle_text = pool.map(lambda run: run_simulation(simulation, *run), runs)
+
+    if not re.search(r"^BENCH PASS$", workload_text, re.MULTILINE):
         raise CheckFailure(f"the workload run did not pass on the netlist, log {work / 'workload.log'}")
-    window = figures(text)
-    for name in ("window_start_ns", "window_end_ns", "idle_start_ns", "idle_end_ns", "tests_per_cycle"):
+    window = figures(workload_text)
+    for name in ("window_start_ns", "window_end_ns", "tests_per_cycle"):
         if name not in window:
             raise CheckFailure(f"the workload run printed no FIGURE {name}")
+    idle_window = re.search(r"^DUMPED (\S+) (\S+)$", idle_text, re.MULTILINE)
+    if not idle_window or not idle_vcd.is_file():
+        raise CheckFailure(f"the idle run did not reach the end of its window, log {work / 'idle_dump.log'}")
     slices = {"workload": middle_slice(window["window_start_ns"], window["window_end_ns"]),
-              "idle": middle_slice(window["idle_start_ns"], window["idle_end_ns"])}
+              "idle": tuple(map(float, idle_window.groups()))}
     print(f"{elapsed()}  workload run passed, {window['tests_per_cycle']:.4f} tests per cycle from "
-          f"{window['window_start_ns']:.0f} to {window['window_end_ns']:.0f} ns, idle stretch from "
-          f"{window['idle_start_ns']:.0f} to {window['idle_end_ns']:.0f} ns")
+          f"{window['window_start_ns']:.0f} to {window['window_end_ns']:.0f} ns; idle run captured from "
+          f"{slices['idle'][0]:.0f} to {slices['idle'][1]:.0f} ns")
 
     # idle must be idle: no clock edge and no gate enable in any tile
     if level:
         names = ordered(level.instances)
-        paths = {name: records / f"tile{index}.rec" for index, name in enumerate(names)}
-        require(*paths.values())
+        paths = {capture: {name: folder / f"tile{index}.rec" for index, name in enumerate(names)}
+                 for capture, folder in records.items()}
+        require(*paths["workload"].values(), *paths["idle"].values())
         busy = []
         duties = []
         changing = []
-        for name, path in paths.items():
-            samples = read_record(path)
-            edges, enabled, changes, cycles = window_counts(samples, *slices["idle"])
+        for name in names:
+            edges, enabled, changes, cycles = window_counts(read_record(paths["idle"][name]), *slices["idle"])
             if edges or enabled:
                 busy.append(f"{name} ({edges} clock edges, gate enabled in {enabled} cycles)")
             if changes:
                 changing.append(name)
-            edges, enabled, changes, cycles = window_counts(samples, *slices["workload"])
+            edges, enabled, changes, cycles = window_counts(read_record(paths["workload"][name]),
+                                                            *slices["workload"])
             duties.append(100.0 * edges / cycles)
         if busy:
             raise CheckFailure("the idle capture is not idle: " + ", ".join(busy))
         print(f"{elapsed()}  idle capture: every root clock gate off, all {len(names)} tile clocks stopped, "
               f"{len(names) - len(changing)} tiles with static inputs; workload capture: tile clocks run in "
               f"{min(duties):.0f}% to {max(duties):.0f}% of cycles")
-        if min(duties) < 100.0:
-            print(f"{elapsed()}  note: the tiles' clock power counts every workload cycle, so it is high by up to "
-                  f"{100.0 - min(duties):.0f}%")
 
-    # captures, run in parallel
-    tasks = []
-    for capture, (first, last) in slices.items():
-        vcd = work / f"{capture}.vcd"
-        plusargs = ["+test=workload", f"+dump_file={vcd}", f"+dump_start_ns={first:.3f}", f"+dump_end_ns={last:.3f}"]
-        tasks.append(("top", capture, None, simulation, plusargs, work / f"{capture}_dump.log", vcd))
+    # workload capture and tile replays, run in parallel
+    (work / "tiles").mkdir(exist_ok=True)
+    first, last = slices["workload"]
+    vcd = work / "workload.vcd"
+    tasks = [("top", "workload", None, simulation,
+              ["+test=workload", f"+dump_file={vcd}", f"+dump_start_ns={first:.3f}", f"+dump_end_ns={last:.3f}"],
+              work / "workload_dump.log", vcd)]
     if level:
-        # A tile whose clock is stopped and whose inputs hold is static inside,
-        # so in idle it draws only the leakage that its workload capture gives.
         for index, name in enumerate(names):
             for capture, (first, last) in slices.items():
-                if capture == "idle" and name not in changing:
-                    continue
                 vcd = work / "tiles" / f"tile{index}_{capture}.vcd"
-                plusargs = [f"+record={paths[name]}", f"+dump_file={vcd}", f"+dump_start_ns={first:.3f}",
+                plusargs = [f"+record={paths[capture][name]}", f"+dump_file={vcd}", f"+dump_start_ns={first:.3f}",
                             f"+dump_end_ns={last:.3f}"]
                 tasks.append(("tile", capture, name, replay, plusargs, work / "tiles" / f"tile{index}_{capture}.log",
                               vcd))
-        (work / "tiles").mkdir(exist_ok=True)
 
     def dump(task):
         kind, capture, name, binary, plusargs, log, vcd = task
@@ -560,14 +578,11 @@ def capture_activity(work, top_netlist, level):
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outputs = list(pool.map(dump, tasks))
 
-    traffic = {}
+    traffic = {"idle": window_traffic(idle_text, "idle", work / "idle_dump.log")}
     tiles = {}
     for (kind, capture, name, _, _, log, vcd), text in zip(tasks, outputs):
         if kind == "top":
-            found = re.search(r"^WINDOW cycles (\d+) nodes (\d+) transfers (\d+)$", text, re.MULTILINE)
-            if not found:
-                raise CheckFailure(f"the {capture} capture printed no WINDOW line, log {log}")
-            traffic[capture] = tuple(map(int, found.groups()))
+            traffic[capture] = window_traffic(text, capture, log)
         else:
             found = re.search(r"^REPLAY cycles (\d+) mismatches (\d+)$", text, re.MULTILINE)
             if not found or int(found.group(1)) == 0:
@@ -577,15 +592,24 @@ def capture_activity(work, top_netlist, level):
                                    f"{found.group(2)} cycles, log {log}")
             tiles.setdefault(name, {})[capture] = vcd
 
-    cycles, nodes, _ = traffic["workload"]
-    if nodes == 0:
+    # idle: clocks running, no packet in flight, register port quiet
+    workload = traffic["workload"]
+    idle = traffic["idle"]
+    if workload["nodes"] == 0:
         raise CheckFailure("no node was accepted in the workload capture")
-    if traffic["idle"][2]:
-        raise CheckFailure(f"{traffic['idle'][2]} port transfers in the idle capture")
-    print(f"{elapsed()}  captures of {arguments.slice_ns:.0f} ns: workload {TESTS_PER_NODE * nodes / cycles:.2f} "
-          f"tests per cycle ({nodes} nodes in {cycles} cycles), idle without a port transfer"
-          + (f"; {len(tiles)} tile replays match the bench in every cycle" if level else ""))
-    captures = {capture: work / f"{capture}.vcd" for capture in slices}
+    if idle["cycles"] == 0 or idle["reg_cycles"] == 0:
+        raise CheckFailure(f"a clock stood still in the idle capture ({idle['cycles']} clk and "
+                           f"{idle['reg_cycles']} reg_clk cycles)")
+    if idle["transfers"] or idle["busy"]:
+        raise CheckFailure(f"the idle capture is not idle: {idle['transfers']} port transfers, "
+                           f"{idle['busy']} cycles with a packet in flight")
+    print(f"{elapsed()}  captures of {arguments.slice_ns:.0f} ns: workload "
+          f"{TESTS_PER_NODE * workload['nodes'] / workload['cycles']:.2f} tests per cycle ({workload['nodes']} nodes "
+          f"in {workload['cycles']} cycles); idle {idle['cycles']} clk and {idle['reg_cycles']} reg_clk cycles "
+          "without a packet or a port transfer"
+          + (f"; {sum(len(captures) for captures in tiles.values())} tile replays match the bench in every cycle"
+             if level else ""))
+    captures = {"workload": work / "workload.vcd", "idle": idle_vcd}
     return captures, tiles
 
 
@@ -652,7 +676,7 @@ def supply_voltage(library):
     raise CheckFailure(f"no nom_voltage in {library}")
 
 
-def power_session(label, design, libraries, sdc, spef, captures, reported, hardened, log):
+def power_session(label, design, libraries, sdc, spef, captures, reported, hardened, log, split=False):
     """Power of each capture of one level from an OpenROAD run."""
     environment = {"LIBRARIES": " ".join(libraries), "SDC": str(sdc), "RC_SETTINGS": str(PLATFORM / "setRC.tcl"),
                    "REPORTED_MASTERS": " ".join(reported), "HARDENED_MASTERS": " ".join(hardened),
@@ -661,6 +685,8 @@ def power_session(label, design, libraries, sdc, spef, captures, reported, harde
     environment.update(design)
     if spef:
         environment["SPEF"] = str(spef)
+    if split:
+        environment["SPLIT"] = "1"
     begun = time.monotonic()
     report = run_openroad(PROJECT / "scripts" / "idle_power.tcl", log, arguments.timeout, environment)
     print(f"{elapsed()}  {label}: {len(captures)} captures in {time.monotonic() - begun:.0f} s")
@@ -681,6 +707,21 @@ def power_session(label, design, libraries, sdc, spef, captures, reported, harde
         roots = [(port, float(capacitance), float(period)) for port, capacitance, period in
                  re.findall(r"^ROOT (\S+) (\S+) (\S+)$", block, re.MULTILINE)]
         results[capture] = {"groups": groups, "instances": instances, "roots": roots}
+
+        # root gates (internal, switching, leakage) and their enable logic (registers, then logic)
+        if split:
+            gates = re.search(r"^GATES (\S+) (\S+) (\S+)$", block, re.MULTILINE)
+            enable = re.search(r"^ENABLE" + r" (\S+)" * 6 + "$", block, re.MULTILINE)
+            if not gates or not enable:
+                raise CheckFailure(f"{label}: the {capture} capture gave no root-gate power, log {log}")
+            results[capture]["gates"] = [float(value) for value in gates.groups()]
+            results[capture]["enable"] = [float(value) for value in enable.groups()]
+            results[capture]["open"] = re.findall(r"^OPEN (\S+) \S+$", block, re.MULTILINE)
+    if split:
+        cells = re.search(r"^SPLIT gates (\d+) registers (\d+) logic (\d+)$", report, re.MULTILINE)
+        if not cells:
+            raise CheckFailure(f"{label}: no root gates traced, log {log}")
+        results["cells"] = tuple(map(int, cells.groups()))
     return results, parasitics.group(1) if parasitics else "unknown", \
         (int(drivers.group(1)), int(drivers.group(2))) if drivers else None
 
@@ -758,7 +799,7 @@ def body():
     sessions = [("top", level_design(netlists[0], databases[0], top), top_libraries, Path(arguments.sdc),
                  spefs.get(""), [(name, vcd, arguments.scope, "-") for name, vcd in captures.items()],
                  [SRAM_MASTER] + ([level.module] if level else []), [level.module] if level else [],
-                 work / "power_top.log")]
+                 work / "power_top.log", True)]
     if level:
         sdc = PROJECT / "constraints" / level.module / "func.sdc"
         require(sdc)
@@ -789,61 +830,93 @@ def body():
         notes[label.split()[0]] = f"{label.split()[0]} {kind}"
     notes = list(notes.values())
 
-    # breakdown in W
-    rows = {}
     top_results = results[0][0]
+    gates, registers, logic = top_results["cells"]
+    print(f"{elapsed()}  top: {gates} root clock gates, enable fan-out of {registers} registers and {logic} cells "
+          "of logic")
+    if level and gates != len(level.instances):
+        raise CheckFailure(f"{gates} root clock gates found for {len(level.instances)} instances of {level.module}")
+
+    # split in W, standard cells only
+    tile_results = {name: result["groups"] for session_results, _, _ in results[1:]
+                    for name, result in session_results.items()}
+    rows = {}
+    macros = {}
     for capture in ("workload", "idle"):
         if capture not in top_results:
             raise CheckFailure(f"no power for the {capture} capture, log {work / 'power_top.log'}")
-        groups = top_results[capture]["groups"]
-        hardened = [power for _, master, power in top_results[capture]["instances"] if level and master == level.module]
-        sram = [power for _, master, power in top_results[capture]["instances"] if master == SRAM_MASTER]
+        result = top_results[capture]
+        groups = result["groups"]
+        hardened = [power for _, master, power in result["instances"] if level and master == level.module]
+        sram = [power for _, master, power in result["instances"] if master == SRAM_MASTER]
         roots = sum(0.5 * capacitance * voltage ** 2 * 2.0 / (period * 1e-12)
-                    for _, capacitance, period in top_results[capture]["roots"])
+                    for _, capacitance, period in result["roots"])
+        gate_power = result["gates"]
+        enable = result["enable"]
+
+        tile_clock = 0.0
         tile_dynamic = 0.0
         tile_leakage = 0.0
-        tile_results = {name: result["groups"]["total"] for session_results, _, _ in results[1:]
-                        for name, result in session_results.items()}
         for name in tiles:
-            total = tile_results.get(f"{name}:{capture}")
-            if total:
-                tile_dynamic += total[0] + total[1]
-                tile_leakage += total[2]
-            elif capture == "idle" and f"{name}:workload" in tile_results:
-                tile_leakage += tile_results[f"{name}:workload"][2]
-            else:
+            tile = tile_results.get(f"{name}:{capture}")
+            if not tile:
                 raise CheckFailure(f"no {capture} power for {name}")
+            tile_clock += tile["clock"][0] + tile["clock"][1]
+            tile_dynamic += tile["total"][0] + tile["total"][1]
+            tile_leakage += tile["total"][2]
         if level and len(tiles) != len(level.instances):
             raise CheckFailure("not every tile has a capture")
-        leakage = groups["total"][2] - sum(power[2] for power in hardened) + tile_leakage
-        rows[capture] = {
-            "clock nets from ports": roots,
-            "clock tree, root gates": groups["clock"][0] + groups["clock"][1],
-            "top registers": groups["sequential"][0] + groups["sequential"][1],
-            "top logic": groups["combinational"][0] + groups["combinational"][1],
-            "stack SRAM": sum(power[0] + power[1] for power in sram),
-            "tiles": tile_dynamic,
-            "leakage": leakage,
-        }
-        other = groups["macro"][0] + groups["macro"][1] - sum(power[0] + power[1] for power in hardened + sram)
-        if abs(other) > 1e-9:
-            rows[capture]["other macros"] = other
-    for capture in rows:
-        rows[capture]["total"] = sum(rows[capture].values())
 
-    print(f"\npower at TT in mW, an estimate ({', '.join(notes)}; typical SRAM model; {voltage:.2f} V)")
-    print(f"  {'':24s} {'workload':>9s} {'idle':>9s}")
+        # The root gates count with the top's clock tree, except the switching
+        # of their gated nets, which belongs to the trees behind them.
+        rows[capture] = {
+            "top clock tree": groups["clock"][0] + groups["clock"][1] - gate_power[1] + roots,
+            "tile clock trees behind the root gates": gate_power[1] + tile_clock,
+            "root-gate enable fan-out": enable[0] + enable[1] + enable[3] + enable[4],
+            "top registers, other": groups["sequential"][0] + groups["sequential"][1] - enable[0] - enable[1],
+            "top logic, other": groups["combinational"][0] + groups["combinational"][1] - enable[3] - enable[4],
+            "tiles, other": tile_dynamic - tile_clock,
+            "leakage": groups["total"][2] - sum(power[2] for power in hardened + sram) + tile_leakage,
+        }
+        rows[capture]["standard cells"] = sum(rows[capture].values())
+        macros[capture] = {"stack SRAM": sum(power[3] for power in sram)}
+        other = groups["macro"][3] - sum(power[3] for power in hardened + sram)
+        if abs(other) > 1e-9:
+            macros[capture]["other macros"] = other
+
+    print(f"\nstandard-cell power at TT in mW ({', '.join(notes)}; {voltage:.2f} V)")
+    print(f"  {'':40s} {'workload':>9s} {'idle':>9s}")
     for name in rows["workload"]:
-        print(f"  {name:24s} {milliwatts(rows['workload'][name])} {milliwatts(rows['idle'].get(name, 0.0))}")
+        if name == "standard cells":
+            print(f"  {'':40s} {'-' * 9} {'-' * 9}")
+        print(f"  {name:40s} {milliwatts(rows['workload'][name])} {milliwatts(rows['idle'][name])}")
+    sram_present = any(macros[capture]["stack SRAM"] for capture in macros)
+    if sram_present:
+        print("left out, an estimate on the SRAM's typical-only model:")
+    for name in macros["workload"]:
+        if name != "stack SRAM" or sram_present:
+            print(f"  {name:40s} {milliwatts(macros['workload'][name])} {milliwatts(macros['idle'].get(name, 0.0))}")
     print()
 
-    idle = rows["idle"]["total"]
-    full = rows["workload"]["total"]
+    idle = rows["idle"]["standard cells"]
+    full = rows["workload"]["standard cells"]
     if full <= 0.0:
         raise CheckFailure(f"no full-load power, log {work / 'power_top.log'}")
     share = 100.0 * idle / full
-    return share <= IDLE_LIMIT, (f"idle {idle * 1e3:.2f} mW is {share:.1f}% of full load {full * 1e3:.2f} mW "
-                                 f"(limit {IDLE_LIMIT:.0f}%, estimate at TT, {', '.join(notes)})")
+    figure = (f"idle {idle * 1e3:.2f} mW is {share:.1f}% of full load {full * 1e3:.2f} mW (limit {IDLE_LIMIT:.0f}%, "
+              f"standard cells at TT, {', '.join(notes)}")
+    if sram_present:
+        with_sram = [rows[capture]["standard cells"] + sum(macros[capture].values()) for capture in ("idle", "workload")]
+        figure += (f"; with the stack SRAM {100.0 * with_sram[0] / with_sram[1]:.1f}%, "
+                   f"{with_sram[0] * 1e3:.2f} of {with_sram[1] * 1e3:.2f} mW, estimate")
+    figure += ")"
+
+    # In an idle array only the top's clock tree and registers are clocked.
+    opened = top_results["idle"]["open"]
+    if opened:
+        return False, (f"{len(opened)} root clock gates pass the clock in the idle capture ({', '.join(opened[:4])}); "
+                       + figure)
+    return share <= IDLE_LIMIT, figure
 
 
 def largest_process():

@@ -8,7 +8,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from checklib import CheckFailure, run_check, run_openroad, scratch
+from checklib import PLATFORM, CheckFailure, run_check, run_openroad, scratch
 
 NAME = "vt"
 SLVT_LIMIT = 25.0
@@ -25,8 +25,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # ----------------------------------------------------------------------------
 # Cell counts of one level: {master: count}, top name
 # ----------------------------------------------------------------------------
-def database_counts(path, work):
-    script = work / f"{path.stem}_masters.tcl"
+def database_counts(path, work, index):
+    script = work / f"{index}_{path.stem}_masters.tcl"
     script.write_text(
         f"read_db {{{path}}}\n"
         "set block [ord::get_db_block]\n"
@@ -38,7 +38,7 @@ def database_counts(path, work):
         "dict for {master count} $counts {\n"
         "  puts \"MASTER $master $count\"\n"
         "}\n")
-    text = run_openroad(script, work / f"{path.stem}_masters.log", arguments.timeout)
+    text = run_openroad(script, work / f"{index}_{path.stem}_masters.log", arguments.timeout)
     top = re.search(r"^TOP (\S+)$", text, re.MULTILINE)
     masters = re.findall(r"^MASTER (\S+) (\d+)$", text, re.MULTILINE)
     if not top or not masters:
@@ -83,53 +83,91 @@ def netlist_counts(path):
 # ----------------------------------------------------------------------------
 # Shares
 # ----------------------------------------------------------------------------
+def vt_counts(counts):
+    """{flavour: count} of the standard cells, physical-only cells left out."""
+    flavours = Counter()
+    for master, count in counts.items():
+        found = STANDARD_CELL.search(master)
+        if found and not PHYSICAL_ONLY.match(master):
+            flavours[found.group(1)] += count
+    return flavours
+
+
+def hardened_levels(counts):
+    """Masters that are neither standard cells nor macros of the kit, so each is a level of the block."""
+    return {master: count for master, count in counts.items()
+            if not STANDARD_CELL.search(master) and not (PLATFORM / "lef" / f"{master}.lef").is_file()}
+
+
+def share(flavours):
+    return 100.0 * flavours["SL"] / sum(flavours.values())
+
+
 def body():
     work = scratch("vt")
     levels = {}
     missing = []
-    for name in arguments.inputs:
+    for index, name in enumerate(arguments.inputs):
         path = Path(name).resolve()
         if not path.is_file():
             missing.append(name)
             continue
         if path.suffix == ".odb":
-            counts, top = database_counts(path, work)
+            counts, top = database_counts(path, work, index)
         elif path.suffix == ".v":
             counts, top = netlist_counts(path)
         else:
             raise CheckFailure(f"{name} is neither .odb nor .v")
         levels[top] = (name, counts)
-
-    figures = []
-    passed = not missing
-    totals = {}
-    for top, (name, counts) in levels.items():
-        cells = sum(count for master, count in counts.items()
-                    if STANDARD_CELL.search(master) and not PHYSICAL_ONLY.match(master))
-        slvt = sum(count for master, count in counts.items() if master.endswith("_ASAP7_75t_SL"))
-        if cells == 0:
-            raise CheckFailure(f"{name} holds no standard cell")
-        share = 100.0 * slvt / cells
-        passed = passed and share <= SLVT_LIMIT
-        totals[top] = (slvt, cells)
-        print(f"{top}: {slvt} SLVT of {cells} standard cells, {share:.1f}% ({name})")
-        figures.append(f"{top} {share:.1f}%")
-
-    # the block counts each hardened level once for every placed copy
-    for top, (name, counts) in levels.items():
-        copies = {level: counts[level] for level in totals if level != top and counts[level] > 0}
-        if copies:
-            slvt = totals[top][0] + sum(totals[level][0] * number for level, number in copies.items())
-            cells = totals[top][1] + sum(totals[level][1] * number for level, number in copies.items())
-            share = 100.0 * slvt / cells
-            passed = passed and share <= SLVT_LIMIT
-            print(f"block {top}: {slvt} SLVT of {cells} standard cells, {share:.1f}%")
-            figures.append(f"block {share:.1f}%")
-
-    figure = ", ".join(figures) + f" (limit {SLVT_LIMIT:.0f}%)"
     if missing:
-        figure += "; missing input " + ", ".join(missing)
-    return passed, figure
+        raise CheckFailure("missing input " + ", ".join(missing))
+
+    print(f"{'level':34s} {'cells':>8s} {'RVT':>8s} {'LVT':>8s} {'SLVT':>8s} {'SLVT share':>11s}")
+    flavours = {}
+    for top, (name, counts) in levels.items():
+        flavours[top] = vt_counts(counts)
+        if not flavours[top]:
+            raise CheckFailure(f"{name} holds no standard cell")
+        row = flavours[top]
+        print(f"{top:34s} {sum(row.values()):8d} {row['R']:8d} {row['L']:8d} {row['SL']:8d} {share(row):10.1f}%  "
+              f"({name})")
+
+    physical = []
+    for top, (_, counts) in levels.items():
+        cells = {master: count for master, count in counts.items()
+                 if STANDARD_CELL.search(master) and PHYSICAL_ONLY.match(master)}
+        slvt = sum(count for master, count in cells.items() if master.endswith("_SL"))
+        physical.append(f"{top} {sum(cells.values())} ({slvt} SLVT)")
+    print("left out, fill, decap and tap cells: " + ", ".join(physical))
+
+    # The block counts each hardened level once for every placed copy, and
+    # a level placed in another needs an input of its own.
+    used = {level for _, counts in levels.values() for level in hardened_levels(counts)}
+    blocks = {}
+    for top, (name, counts) in levels.items():
+        if top in used:
+            continue
+        copies = hardened_levels(counts)
+        absent = sorted(level for level in copies if level not in levels)
+        if absent:
+            raise CheckFailure(f"{top} places {', '.join(absent)}, but there is no input for "
+                               f"{', '.join(absent)}, so the block share is missing")
+        if not copies:
+            continue
+        total = Counter(flavours[top])
+        for level, number in copies.items():
+            for flavour, count in flavours[level].items():
+                total[flavour] += number * count
+        blocks[top] = total
+        placed = ", ".join(f"{number} {level}" for level, number in copies.items())
+        label = f"block ({top} with {placed})"
+        print(f"{label:34s} {sum(total.values()):8d} {total['R']:8d} {total['L']:8d} {total['SL']:8d} "
+              f"{share(total):10.1f}%")
+
+    figures = [f"{top} {share(row):.1f}%" for top, row in flavours.items()]
+    figures += [f"block {share(total):.1f}%" for total in blocks.values()]
+    passed = all(share(row) <= SLVT_LIMIT for row in [*flavours.values(), *blocks.values()])
+    return passed, ", ".join(figures) + f" (limit {SLVT_LIMIT:.0f}%)"
 
 
 sys.exit(run_check(NAME, body))

@@ -25,9 +25,11 @@ NETLIST ?=
 VT_INPUTS ?= $(call furthest_stage,$(CHECK_TILE_RESULTS),$(ALL_STAGES)) \
              $(call furthest_stage,$(CHECK_TOP_RESULTS),$(ALL_STAGES))
 
-# register file: hierarchical synthesis statistics and a placed tile
+# register file: hierarchical synthesis statistics and the routed tile with
+# its parasitics
 REGFILE_STAT     ?= $(CHECK_TILE_REPORTS)/synth_stat.txt
-REGFILE_DATABASE ?= $(call furthest_stage,$(CHECK_TILE_RESULTS),$(PLACED_STAGES))
+REGFILE_DATABASE ?= $(CHECK_TILE_RESULTS)/6_final.odb
+REGFILE_SPEF     ?= $(CHECK_TILE_RESULTS)/6_final.spef
 
 # scan shift: chains are stitched after global placement
 SCAN_TILE ?= $(call furthest_stage,$(CHECK_TILE_RESULTS),$(SCAN_STAGES))
@@ -62,7 +64,7 @@ check-vt:
 	$(PYTHON) scripts/check_vt.py $(VT_INPUTS)
 
 check-regfile:
-	$(PYTHON) scripts/check_regfile.py --stat $(REGFILE_STAT) --database $(REGFILE_DATABASE)
+	$(PYTHON) scripts/check_regfile.py --stat $(REGFILE_STAT) --database $(REGFILE_DATABASE) --spef $(REGFILE_SPEF)
 
 check-scan:
 	@status=0; \
@@ -104,13 +106,23 @@ check-scripts-fail:
 	@$(call expect_fail,fourstate,$(PYTHON) scripts/check_fourstate.py \
 	  --netlist $(CHECK_CASES)/fourstate_unreset.v,leaf_valid)
 	@$(call expect_fail,vt,$(PYTHON) scripts/check_vt.py $(CHECK_CASES)/vt_slvt_heavy.v,50.0%)
+	@$(call expect_fail,vt,$(PYTHON) scripts/check_vt.py $(CHECK_CASES)/vt_top_only.v,no input for vt_tile)
 	@$(call expect_fail,regfile,$(PYTHON) scripts/check_regfile.py --stat $(CHECK_CASES)/regfile_flat_stat.txt \
 	  --database $(CHECK_CASES)/none.odb,hierarchy is missing)
+	@$(call expect_fail,regfile,$(PYTHON) scripts/check_regfile.py --stat $(CHECK_CASES)/regfile_slow_stat.txt \
+	  --database $(CHECK_CASES)/regfile_slow.v --spef $(CHECK_CASES)/regfile_slow.spef \
+	  --sdc $(CHECK_CASES)/regfile_slow.sdc --top regfile_slow,worst read path -)
+	@$(call expect_fail,regfile,$(PYTHON) scripts/check_regfile.py --stat $(CHECK_CASES)/regfile_slow_stat.txt \
+	  --database $(CHECK_CASES)/regfile_slow.v --spef $(CHECK_CASES)/flat_tile.spef \
+	  --sdc $(CHECK_CASES)/regfile_slow.sdc --top regfile_slow,drivers without parasitics)
 	@$(call expect_fail,scan,$(PYTHON) scripts/check_scan.py $(CHECK_CASES)/scan_unshifted.v,failed: chain 0)
 	@$(call expect_fail,scan,$(PYTHON) scripts/check_scan.py $(CHECK_CASES)/scan_sync_end.v,synchronizer first stage)
 	@$(call expect_fail,idle-power,$(PYTHON) scripts/check_idle_power.py $(CHECK_CASES)/power_busy_idle.v \
 	  --top power_busy_idle --scope power_busy_tb/dut --sdc $(CHECK_CASES)/power_busy_idle.sdc \
 	  --captures $(CHECK_CASES)/power_busy_idle.vcd $(CHECK_CASES)/power_busy_idle.vcd,100.0% of full load)
+	@$(call expect_fail,idle-power,$(PYTHON) scripts/check_idle_power.py $(CHECK_CASES)/power_gate_open.v \
+	  --top power_gate_open --scope power_gate_tb/dut --sdc $(CHECK_CASES)/power_gate_open.sdc \
+	  --captures $(CHECK_CASES)/power_gate_open_workload.vcd $(CHECK_CASES)/power_gate_open_idle.vcd,pass the clock)
 	@$(call expect_fail,flat-timing,$(PYTHON) scripts/check_flat_timing.py $(FLAT_CASE) \
 	  --tile-spef $(CHECK_CASES)/flat_tile.spef,hold fails)
 	@$(call expect_fail,flat-timing,$(PYTHON) scripts/check_flat_timing.py $(FLAT_CASE) \
