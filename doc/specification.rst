@@ -33,10 +33,11 @@ returns t_max updates, which are written straight into the tiles, and one
 completion for each leaf. A packet whose stack is empty and whose leaves are
 all completed ends and drains its 16 t_max values on the result port.
 
-The main planned figures are listed below.
+The main figures of the design as built are listed below. Section 17 sets
+them against the plan.
 
 ==============================  ===============================================
-Item                            Planned value
+Item                            Value
 ==============================  ===============================================
 Kit                             ASAP7, OpenROAD-flow-scripts
 Corners                         setup at SS 0.63 V 100 C, hold at FF 0.77 V 0 C,
@@ -44,11 +45,12 @@ Corners                         setup at SS 0.63 V 100 C, hold at FF 0.77 V 0 C,
 Compute clock ``clk``           0.909 ns (1.1 GHz)
 Register clock ``reg_clk``      4.0 ns, asynchronous to ``clk``
 Packets in flight               ``PACKETS`` = 8
-Cells                           tile about 25,000, top about 15,000 of its own,
-                                about 415,000 in all (estimates)
+Cells after synthesis           tile 48,974 (run T7), top 40,443 of its own
+                                (run P13)
 Stack SRAM                      one ``fakeram_256x64``, 32 entries per slot
 Routing layers                  tile M1 to M5, top M1 to M7, M8 and M9 supply
-Block outline                   about 585 x 255 um
+Tile outline                    85.698 x 129.330 um
+Block outline                   737.586 x 344.520 um, 84.24 um spine
 ==============================  ===============================================
 
 The ports, word formats, register map and the outcome of every request that
@@ -403,27 +405,54 @@ idle array only the top's clock tree and registers are clocked.
 9.3 Insertion delay
 -------------------
 
-Each tile's clock tree has an insertion-delay budget of 180 ps at SS. The
-tile's timing model carries its insertion delay, and the top's tree drives
-each tile clock pin early by that delay, so the tile's flops and the top's
+The top's tree drives each tile clock pin early by the tile's insertion delay,
+which the tile's timing model carries, so the tile's flops and the top's
 quadrant registers see the clock at about the same time. Balancing only to the
 tile pins would leave a hold requirement of about 95 ps at FF on each tile
 input.
+
+The plan gave the tile's tree a budget of 180 ps at SS, which suits a tree of
+about three buffer levels. The routed tile of run T7 carries 198.8 to 272.3 ps
+in its SS timing view (the min and max of its clock tree paths), and its
+registers see the clock 223.1 to 284.7 ps after the pin. Its ungated branch is
+five buffer levels deep below two balancing buffers, at about 30 ps a level at
+SS, so the budget is not met. Because the top's tree balances to the figure in
+the view, the excess costs a longer top tree (section 9.4). The spread between
+the min and max paths is folded into each pin's arc of the view. It is the
+likely cause, not yet traced path by path, of the flat-timing setup miss into
+the tiles (section 17).
 
 9.4 Clock trunk
 ---------------
 
 ``clk`` is distributed by a drawn trunk rather than by the tree builder
 alone. A binary trunk of BUFx24 along the spine centre, fed from a BUFx12 at
-the ``clk`` pin, ends in one tap for each of the eight tile columns. Each tap
-drives the root gates (ICGx4) of its column's two tiles and, where the column
-holds top registers, a chain of BUFx4 to the column's register net; the tree
-builder builds only those register trees and the ``reg_clk`` tree. The chain
-is as long as the tile's insertion delay requires, so the top's registers
-and the tiles' flops see the clock together, and a register and the tiles of
-its column share the trunk down to the tap, where the derates of the two
-sides part. Every top register, the port registers among them, arrives
-within 30 ps of the registers' mean at SS and FF.
+the ``clk`` pin and with wires of up to 200 um between stages, ends in one tap
+for each of the eight tile columns. Each tap drives the root gates of its
+column's two tiles and, where the column holds top registers, a chain of BUFx4
+to the column's register net. The root gates are ICGx4, because an ICGx1 gave
+a 140 ps slew into the tile's 8.7 fF clock pin. The tree builder builds only
+the six column register trees and the ``reg_clk`` tree, since columns 6 and 7
+hold no top registers.
+
+A register and the tiles of its column share the trunk down to the tap, where
+the derates of the two sides part. Each chain is lengthened or shortened by
+whole buffers until its column's registers arrive at the tile pins' mean
+arrival plus the tile's insertion delay taken late, which is 1.05 times the
+midpoint of the view's min and max clock tree paths. At the tree stage the
+chains hold 5 to 8 buffers of about 27 ps at SS and are tuned against the
+tile's early view (253.3 ps). The ECO stage tunes them again on the routed
+extraction against the routed view (235.5 ps). In runs P13 and P14 it then
+hung each port register more than 20 ps from the port registers' mean on the
+nearest column leaf within 40 um that arrives at least 10 ps nearer the mean.
+From run P14 on, the clock driver of a register pin with more than 55 ps of
+slew at SS is upsized after the chains, and a net with a pin still over 60 ps
+gets a BUFx8 at the centroid of its slow pins.
+
+Every top register, the port registers among them, must arrive within 30 ps
+of the registers' mean at SS and FF. The routed top of run P13 has all 9,398
+``clk`` registers at 583.8 to 633.4 ps at SS and 373.0 to 405.8 ps at FF, with
+the clock pins of tiles 0 and 15 at 362.8 and 368.9 ps at SS.
 
 9.5 Resets
 ----------
@@ -468,72 +497,206 @@ synthesis, so the RTL ties ``scan_out`` to 0.
 11.1 Tile outline
 -----------------
 
-The tile's core area is its cell area over 0.58, and its height is 1.5 times
-its width. The first tile synthesis with scan flops sets the outline. Until
-then it is derived from the planned counts below.
+The tile's core area is its cell area with scan flops over 0.58, and its
+height is 1.5 times its width. The outline hook counts every DFFHQNx1 of the
+synthesized netlist at the area of its scan twin SDFHx1, because the flops are
+swapped only after the floorplan, and it rounds the width to the site grid and
+the height to the row grid. The derivation is listed below with the figures of
+run T7, which synthesized the frozen RTL (its synthesis report and its
+floorplan log, ``FLW-0931``). Every tile run since T2 has used this outline.
 
-=========================================  ====================================
-Item                                       Value
-=========================================  ====================================
-scan flops                                 about 4,300 x 0.3645 um2 = 1,567 um2
-other cells                                about 20,700 x 0.09 um2 = 1,863 um2
-cell area                                  about 3,430 um2
-core area at 58%                           about 5,910 um2
-width x height (1.5 x width)               about 63 x 95 um
-=========================================  ====================================
+================================  =============================================
+Item                              Value
+================================  =============================================
+cells after synthesis             48,974, of which 4,976 DFFHQNx1
+cell area after synthesis         6,026.5 um2, flops 4,976 x 0.2916 = 1,451.0
+                                  um2
+scan flops                        4,976 x 0.3645 um2 (SDFHx1) = 1,813.8 um2
+cell area with scan flops         6,026.5 + 362.8 = 6,389.3 um2
+core area at 58%                  6,389.3 / 0.58 = 11,016 um2
+core width                        sqrt(11,016 / 1.5) = 85.70 um, rounded to
+                                  1,587 sites of 0.054 um = 85.698 um
+core height                       1.5 x 85.698 = 128.55 um, rounded to 476 rows
+                                  of 0.27 um = 128.520 um
+die height                        0.27 + 128.520 + 0.54 = 129.330 um
+utilization at the outline        6,389.3 / 11,013.9 um2 = 58.0%
+================================  =============================================
+
+The row below the core keeps the lowest rail and its vias inside the die, and
+the 0.54 um strip above it holds the pins clear of the grid. The die of
+85.698 x 129.330 um, 11,083 um2, is within the tile's die-area goal of
+11,100 um2. The routed tile's cells and taps fill 62% of the core (run T7).
 
 11.2 Block
 ----------
 
 Two rows of eight tiles are mirrored about a horizontal spine. The south row is
 placed in R0 and the north row in MX, so that every tile's pin edge faces the
-spine. Channels between tiles are 6 to 10 um wide. The spine is 84.2 um tall
-and holds the top's cells and the stack SRAM (16.7 x 42.0 um) at its centre,
-with the SRAM's M4 pin edge facing the stack controller. Its height is set by
-the horizontal tracks at global route. Each quadrant bus (node, ray load and
-update, about 610 bits) runs from its repeaters along four tile columns, and
-west and east of the SRAM two quadrant buses, the node input and the gather
-share one cut. A 60 um spine overflowed there by up to 394 tracks, so 24 um
-were added. With the tiles at 85.7 x 129.3 um and 7.2 um channels the block
-is 737.6 x 344.5 um.
+spine. The spine holds the top's cells and the stack SRAM (16.7 x 42.0 um) at
+its centre, with the SRAM's M4 pin edge facing the stack controller. The SRAM's
+pins are 24 nm squares reached only along M4, so the SRAM is placed on the M4
+track grid (at 368.928, 151.440 um, runs P12 to P14) rather than on the row
+grid. The broadcast runs along the spine on M4 and M6 and crosses the SRAM on
+M6.
 
-The broadcast runs along the spine on M4 and M6 and crosses the SRAM on M6.
+The channels between tiles hold no cells, and no bus needs them, because every
+tile pin faces the spine. Their width is only a gap between the tile
+abstracts, planned at 6 to 10 um. The 7.0 um asked for is rounded up so that
+the tile pitch is a multiple of 0.432 um, the common grid of the sites and of
+the M3 and M5 tracks, and every tile origin lies on it. The tile pitch is
+therefore 215 x 0.432 = 92.880 um and the channel 7.182 um. The tiles' power
+grid halo spans the channel, so no spine strap ends inside it.
+
+The spine height is set by the horizontal tracks at its busiest cut, west of
+the SRAM. There the two west quadrant buses run east to their last tile column
+beside the gather, the ray load and the packet control. A quadrant bus carries
+the node (313 bits), the ray load (263), the update (39) and the read and
+drain requests (11), 626 bits from the quadrant's repeaters to its four tiles.
+The derivation below counts the nets with pins on both sides of the cut
+x = 280 um inside the spine, on the placed top of run P13 (the placement that
+P14 reuses). A net that crosses the cut takes at least one track there, so the
+count is a floor. The capacity is the count of the tracks of each horizontal
+layer inside the 84.24 um spine that no supply wire covers at the cut, less
+the layer's global-routing adjustment.
+
+================================  =============================================
+Item                              Value
+================================  =============================================
+nets across the cut               2,433 (quadrant buses 1,165, gather and
+                                  results 225, buffered segments 477, other
+                                  spine logic 566)
+M2, 36 nm                         1,878 tracks clear of the rails, adjustment
+                                  0.5, 939 usable
+M4, 48 nm                         1,754 tracks, adjustment 0.2, 1,403 usable
+M6, 64 nm                         1,088 tracks clear of the straps, adjustment
+                                  0.2, 870 usable
+usable tracks                     3,212, or 38.1 per um of spine
+spine at full use                 2,433 / 38.1 = 64 um
+60.2 um spine                     about 2,300 usable tracks at the same
+                                  density, fewer in run P5, whose full-width
+                                  via stacks blocked M6 under the M8 straps
+overflow of the 60.2 um spine     up to 394 tracks at this cut, 222 east of the
+                                  SRAM (run P5)
+84.24 um spine                    3,212 usable tracks, 76% used at this cut
+================================  =============================================
+
+The 24 um added to P5's spine are worth about 915 usable tracks, more than
+twice its overflow at this cut. The 84.0 um asked for is rounded up to 312
+rows of 0.27 um, 84.240 um. East of the SRAM (x = 440 um) 1,871 nets cross,
+58% of the usable tracks. Every global route of the 84.24 um spine with the
+flow's settings has ended with no overflow (runs P8 and P10 to P14).
+
+The block outline follows from the tile, the channel and the spine, as listed
+below. The 0.5 um margins asked for are rounded up to the same grids, and the
+core is inset by one row at the south and north edges.
+
+================================  =============================================
+Item                              Value
+================================  =============================================
+width                             0.864 + 8 x 85.698 + 7 x 7.182 + 0.864
+                                  = 737.586 um
+height                            0.81 + 129.330 + 84.240 + 129.330 + 0.81
+                                  = 344.520 um, with 0.81 = 0.27 + 0.54
+die area                          254,113 um2
+================================  =============================================
+
+The die area is within the block's die-area goal of 254,200 um2.
 
 11.3 Tile pins
 --------------
 
 Every tile pin is on the spine-facing edge, which is the tile's north edge in
-R0. The tile has 677 signal pins (621 inputs, 56 outputs). Pins use every
-second track of the vertical layers M3 (pitch 36 nm) and M5 (pitch 48 nm), so
-the 63 um edge offers about 875 + 656 = 1,531 slots. That leaves room to order
-the pins by the bus they belong to.
+R0. Pins use every second track of the vertical layers M3 (pitch 36 nm) and M5
+(pitch 48 nm) from 1 um inside each corner, and M5 slots keep 0.1 um clear of
+the supply straps. The 85.7 um edge offers 1,163 slots on M3 and 704 on M5.
+The 677 signal pins are spread evenly over the 1,867 slots in the order in
+which the tile pipeline uses them, node fields west of the clock and results
+east of it. The pins of the routed tile's abstract (run T7) are listed below.
+
+=======  =======  ========  ========  =========================================
+Edge     Layer    Inputs    Outputs   Slots
+=======  =======  ========  ========  =========================================
+north    M3       383       36        1,163
+north    M5       238       20        704 (872 less those beside the straps)
+=======  =======  ========  ========  =========================================
+
+The supply pins are the 29 M5 straps of each of VDD and VSS. The abstract
+carries the M1 and M2 rails as pin shapes too.
 
 11.4 Block pins
 ---------------
 
 Pins follow the data flow. The node request and node data ports enter the west
-end of the spine on M4 and M6, where a 60 um span gives about 625 + 469 slots
-for their 554 pins. The leaf and update ports leave the east end of the spine.
-The ray, result and register ports, the clocks, resets and test pins are on the
-south edge on M7 and reach the spine over the south tiles, which use no metal
-above M5.
+end of the spine on M4 and M6, and the leaf and update ports leave its east
+end on the same layers. Each end offers every second track from 1 um inside
+the spine's edges. The ray, result and register ports, the clocks, resets and
+test pins are on the middle half of the south edge on M7 and reach the spine
+over the south tiles, which use no metal above M5. The pins of run P14's final
+database are listed below.
+
+=======  =======  ========  ========  =======  ================================
+Edge     Layer    Inputs    Outputs   Slots    Ports
+=======  =======  ========  ========  =======  ================================
+west     M4       295       22        857      ``node_*``, ``nreq_*``
+west     M6       222       15        643
+east     M4       20        39        857      ``leaf_*``, ``upd_*``
+east     M6       21        26        643
+south    M7       334       123       2,882    ``ray_*``, ``res_*``, ``reg_*``,
+                                               clocks, resets, scan and test
+=======  =======  ========  ========  =======  ================================
+
+The block has 1,117 signal pins, 892 inputs and 225 outputs. Its supply pins
+are its M9 straps, 34 shapes of VDD and 35 of VSS.
 
 12 Power grid
 =============
 
-The tile has M1 and M2 followpin rails and M5 straps, and the M5 straps are its
-supply pins. The top has M1 and M2 rails and M5 and M6 straps in the spine, and
-an M8 and M9 mesh over the whole block with via stacks down to the tiles' M5
-pins. The M5 to M8 stacks have two rows of cuts, because a stack as wide as
-the 1.6 um M8 strap blocks every M6 track beneath the strap. The block's supply pins are its M9 straps. The SoC's redistribution layer
-feeds them through bumps 50 um apart along each strap, and sign-off takes those
-points as the sources.
+The grid of each level is listed below. The tile's M5 straps are its supply
+pins. The top's M6 straps cover only the spine band, and its M8 and M9 mesh
+covers the whole block, with via stacks down to the tiles' M5 straps and to
+the spine's M5 straps. The stack SRAM's M4 supply pins meet the spine's M5
+straps.
+
+=======  =======  ===============================  ============================
+Level    Layer    Shapes                           Width, spacing, pitch (um)
+=======  =======  ===============================  ============================
+tile     M1, M2   followpin rails                  0.018, pitch 0.54
+tile     M5       straps, supply pins              0.12, 0.072, 2.976
+top      M1, M2   followpin rails in the spine     0.018, pitch 0.54
+top      M5       straps in the spine              0.12, 0.072, 2.976
+top      M6       straps in the spine band         0.288, 0.096, 4.32
+top      M8       mesh                             1.6, 0.4, 10.8
+top      M9       mesh, supply pins                1.6, 0.4, 21.6
+=======  =======  ===============================  ============================
+
+M6 and M8 run the same way, so the spine straps reach the mesh through M5 via
+stacks where M5 crosses M8. The M5 to M8 stacks have two rows of cuts, because
+a stack as wide as the 1.6 um M8 strap blocks every M6 track beneath the
+strap. Their V6 and V7 cuts are placed on an 80 nm pitch, 48 nm apart, because
+the kit asks for 45 nm between them.
+
+The SoC's redistribution layer feeds the M9 straps through bumps 50 um apart
+along each strap (integration notes, section 5). Sign-off takes the whole M9
+pin shapes as ideal sources rather than the bump points, so the strap's own
+drop between bumps is not in its figure.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. A tile may drop 1% inside itself, and the top 2% from the M9
 feed points to the tile pins and the spine cells. The stack SRAM counts 4 mW.
 This figure is an estimate, because the SRAM's only model is at the typical
-corner.
+corner, so every IR-drop figure of the top is an estimate too. Sign-off's
+static analysis at 0.7 V reads the figures below.
+
+=======  =======  ======================  ======================  =============
+Level    Limit    VDD                     VSS                     Run
+=======  =======  ======================  ======================  =============
+tile     1%       0.11% (0.74 mV)         0.08% (0.56 mV)         T7
+top      2%       1.51% (10.6 mV)         1.30% (9.1 mV)          P13
+sum      3%       1.62%                   1.38%                   T7, P13
+=======  =======  ======================  ======================  =============
+
+The top's worst VDD drop is at a quadrant broadcast cell at the spine's north
+edge, and its worst VSS drop at tile 15.
 
 13 Timing budgets
 =================
@@ -555,9 +718,10 @@ Ports                                        Partner                  Delay
 ``reg_*``                                    register requester       2.0 ns
 ===========================================  =======================  ==========
 
-The register port is timed against ``reg_clk``. A south output register about
-90 um from its pin needs about 160 ps of the 382 ps that the result budget
-leaves in a cycle.
+The register port is timed against ``reg_clk``. A south output register lies
+at least 130 um from its pin, across the south tile row, and has the 382 ps
+that the result budget leaves in a cycle. The routed top meets every output
+budget at SS (run P13).
 
 13.2 Tile ports
 ---------------
@@ -643,9 +807,30 @@ The RTL of both levels is frozen at commit 6f7ed99, the last change under
 ``rtl/``. The benches reach 100% of lines and branches at both levels from
 the main benches alone. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and it is recorded with that reason in
-the run records. One known point is left in the frozen RTL: the tile's
-``hit_valid`` output is not read by the top, so mutants in its logic can
-only be caught by the tile-pin bench.
+the run records. No RTL change has been made since the freeze. The tile's RTL
+last changed before it, when the FP units were rebalanced for the slow corner,
+so runs T3 and T7 synthesize the same tile netlist of 48,974 cells. Every run
+from T7 and P9 on is built from the frozen RTL.
+
+One known point is left in the frozen RTL: the tile's ``hit_valid`` output is
+not read by the top, so mutants in its logic can only be caught by the
+tile-pin bench.
+
+Later changes lie in the flow and the constraints. Those that alter the
+netlist's ports and chains or the timing constraints are listed below with
+their reasons.
+
+=====  ========================================================================
+Run    Change after the freeze and its reason
+=====  ========================================================================
+T7     The tile's ``scan_out`` is driven through a port buffer of its own,
+       because the stitch had left the pin driven by the last scan flop.
+P13    Chain i enters tile i before the top's flops, so that the tile's
+       ``scan_in`` keeps the port that drives it in the RTL.
+P14    The shift-mode SDC bounds ``rst_n`` and ``reg_rst_n`` to the shift
+       period without a hold check, because both are held inactive while
+       shifting.
+=====  ========================================================================
 
 16 Sign-off plan
 ================
@@ -665,7 +850,7 @@ no unknown control output after reset        four-state reset simulation
                                              (Icarus)
 timing across both levels                    flat timing script (each level's
                                              netlist and parasitics)
-tile utilization, aspect and channels        ``scripts/check_floorplan.py``
+tile utilization, aspect and channels        ``scripts/check_floorplan.tcl``
 SLVT share                                   Vt mix script
 idle power                                   idle power script
 register-file area and worst read-path       hierarchy report script at SS
@@ -682,10 +867,66 @@ with its figure.
 17 Planned and measured figures
 ===============================
 
-Every figure in this document is planned or derived, and none is a measured
-result. Measured figures are recorded in ``runs/``, one row for each run and a
-short record of each run that decided something, and the README's table of
-targets shows the latest of them.
+The planned figures of this document are set against the latest measured ones
+below, each with the run that made it. Timing is at SS (0.63 V, 100 C) with
+5% OCV derates and 27 ps setup uncertainty, as sign-off reads it on the routed
+databases, and hold is the worst of the corners. Run P13 is the latest top
+with a whole sign-off run. Run P14 restarts it at the tree stage, and its ECO
+routing left 1,285 router violations, so its figures come from sign-off's
+slack, clocks and electrical checks alone and are provisional.
+
+=====================  ===============  ==============================  ========
+Figure                 Planned          Measured                        Run
+=====================  ===============  ==============================  ========
+tile cells             about 25,000     48,974 after synthesis, 52,806  T7
+                                        routed
+top cells of its own   about 15,000     40,443 after synthesis, 51,615  P13
+                                        routed
+block cells            about 415,000    896,511 routed (16 x 52,806 +   T7, P13
+                                        51,615)
+tile outline           about 63 x 95    85.698 x 129.330 um, 58.0% at   T7
+                       um               the outline, 62% routed
+block outline          about 585 x 255  737.586 x 344.520 um            P13, P14
+                       um
+spine                  about 60 um      84.24 um                        P6 to
+                                                                        P14
+channels               6 to 10 um       7.182 um                        P1 to
+                                                                        P14
+global-route overflow  0                tile 0, top 0                   T7, P13,
+                                                                        P14
+setup, tile            WNS >= 0         +15.5 ps                        T7
+hold, tile             >= 0             +4.6 ps                         T7
+setup, top             WNS >= 0         -9.5 ps on one port input       P13, P14
+                                        (P13), -85.1 ps on 73 port
+                                        inputs (P14)
+hold, top              >= 0             -27.6 ps on port inputs and     P13, P14
+                                        -29.4 ps on ``rst_n`` in shift
+                                        mode (P13), -7.5 ps at FF on
+                                        port inputs (P14)
+tile insertion delay   180 ps at SS     198.8 to 272.3 ps in the view,  T7
+                                        registers 223.1 to 284.7 ps
+port registers         within 30 ps of  every register within 30 ps at  P13, P14
+                       the mean         SS and FF (P13), one port
+                                        register 46.4 ps from the mean
+                                        in the clocks check (P14)
+flat timing            setup and hold   setup -23.9 ps into the tiles   P13, T7
+                       >= 0             (2 endpoints), hold +2.5 ps
+static IR drop         1% tile, 2% top  0.11% tile, 1.51% top           T7, P13
+                                        (estimate)
+stack SRAM power       4 mW (estimate)  not measured                    none
+idle power             <= 15% of full   10.3% (estimate)                T7, P13
+                       load
+SLVT share             <= 25%           tile 0.6%, top 3.2%, block      T7, P13
+                                        0.7%
+throughput             >= 16 tests a    15.993                          B1
+                       cycle
+node to next request   <= 20 cycles     18 cycles on every node         B1
+=====================  ===============  ==============================  ========
+
+The setup miss of P14 runs through two hold cells that its ECO stage placed
+on the port inputs, and its port register beyond the window is one that the
+clock-pin slew step moved onto a buffer of its own. Both are recorded with
+their causes in the run records.
 
 The stack SRAM has a view at the typical corner only. Its cell delays take a
 10% derate either way at SS and FF, so the slack of the stack paths is an
