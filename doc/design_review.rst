@@ -54,7 +54,13 @@ specification's verification plan.
        30 nodes reach about 15.0 tests per cycle.
      - high
      - ``PACKETS`` = 8 (R14). The throughput window includes packet ends.
-     - ``workload``, ``FIGURE tests_per_cycle``
+       The sustained run still reads 15.9928, because with two packets in
+       turnover six circulate and cover 24 cycles. A request in cycle 16 was
+       judged in a cycle model of the loop and not adopted: it still loses
+       cycles on one of 32 seeds and does not fit one cycle on the routed top
+       (``runs/throughput.rst``). The goal stays open.
+     - ``workload``, ``FIGURE tests_per_cycle``, ``model/loop_schedule.py``,
+       ``model/test_loop_schedule.py``
    * - R4
      - A 12-level path with three inner pushes per level holds 33 entries
        after 11 levels, and the next push wraps onto the slot's own bottom
