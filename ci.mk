@@ -82,5 +82,5 @@ ci-early-top:
 # The project's own scripts, each seen failing on its bad input
 # ----------------------------------------------------------------------------
 ci-own:
-	@$(call ci_step,own,$(MAKE) --no-print-directory check-scripts-fail check-fourstate)
+	@$(call ci_step,own,$(MAKE) --no-print-directory check-scripts-fail check-timing-models-fail check-fourstate)
 	@tail -3 $(CI_LOG)/own.log
