@@ -76,7 +76,7 @@ $(eval $(call content_stamp,top_place,flow/scripts/scan_stitch.tcl))
 $(eval $(call content_stamp,top_detail,flow/scripts/place_repair.tcl))
 $(eval $(call content_stamp,top_cts,constraints/girasol_rtu/func.sdc flow/girasol_rtu/backend.mk flow/scripts/clock_rc.tcl flow/scripts/cts_repair.tcl \
                                     flow/scripts/top_cts_pre.tcl flow/scripts/top_cts_post.tcl flow/scripts/top_clock_trunk.tcl \
-                                    flow/scripts/top_clock_tune.tcl))
+                                    flow/scripts/top_clock_tune.tcl flow/scripts/top_port_registers.tcl))
 $(eval $(call content_stamp,top_grt,flow/girasol_rtu/route.mk flow/scripts/top_grt_pre.tcl))
 $(eval $(call content_stamp,top_final,flow/girasol_rtu/final.mk flow/scripts/top_final_rc.tcl))
 
@@ -248,20 +248,9 @@ top-report: $(TOP_RESULTS)/3_place.odb
 HANDOFF = $(BUILD)/handoff
 SIGNOFF_CORES ?= 8
 
-handoff: $(TILE_RESULTS)/rtu_tile_typical.lib $(TOP_RESULTS)/girasol_rtu_typical.lib
-	rm -rf $(HANDOFF)
-	for level in rtu_tile girasol_rtu; do \
-	  results=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/$$level.lef $(HANDOFF)/$$level/; \
-	  cp $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib $(HANDOFF)/$$level/; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level/$${level}_func.sdc; \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level/$${level}_shift.sdc; \
-	done
-	ls -l $(HANDOFF)/*
+include flow/handoff.mk
+
+handoff: $(HANDOFF_DIR)/manifest.csv
 
 # Both levels are built to GDS first, then judged, tile first. Every step
 # runs, and the target fails if any of them failed.

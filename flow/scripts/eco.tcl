@@ -33,6 +33,10 @@ if {[info exists ::env(ECO_LEVEL_TCL)] && $::env(ECO_STEP) ne "extract"} {
 if {[llength [all_clocks]] > 0} {
   set_propagated_clock [all_clocks]
 }
+
+# The flow's stage scripts bar DONT_USE_CELLS themselves, and this one must
+# too. Without it, run P14's hold repair used HB4xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 if {$::env(ECO_STEP) eq "extract"} {
@@ -127,6 +131,63 @@ foreach net $::eco_nets {
     dict set nets [$net getName] $net
   }
 }
+
+# Cells beside each change
+# The router keeps the pin access it found in the first routing, and a new or
+# moved neighbour can leave a stored access point unusable: run P14's ECO
+# routing stopped on DRT-1231 at scan-enable pins of untouched flops. The
+# signal nets of every cell within 1 um in its row or the rows above and
+# below are routed again, so that their access is found anew. Clock nets and
+# nets of more than 64 pins keep their wires.
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $micron)}]
+set bin_width [expr {round(10.0 * $micron)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    dict lappend bins "$bin,[$box yMin]" $inst
+  }
+}
+set beside {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  set left  [expr {[$box xMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+    for {set bin [expr {$left / $bin_width}]} {$bin <= $right / $bin_width} {incr bin} {
+      if {![dict exists $bins "$bin,$y"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bin,$y"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+          dict set beside [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set renewed 0
+foreach other [dict values $beside] {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 64} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    incr renewed
+  }
+}
+utl::info FLW 958 "eco: [dict size $beside] cells beside the changes, $renewed of their nets routed again"
+
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -25,8 +25,12 @@ set micron [$block getDbUnitsPerMicron]
 set db     [ord::get_db]
 
 # Every trunk stage costs about 45 ps at SS, so the trunk has few and strong
-# stages: BUFx24 at each node, wires of up to 200 um between them, and a
+# stages: BUFx24 at each node, wires of up to 100 um between them, and a
 # BUFx12 at the port, whose smaller input eases the port's driving cell.
+# With 200 um, the tree builder's clock-net repair put SLVT wire buffers into
+# the two 186 um branches of run P14, two on one side and one on the other,
+# and without that repair (run P15) the west branch read 372 ps of slew at
+# global route.
 set ::trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
 set ::port_master  [$db findMaster BUFx12_ASAP7_75t_L]
 set ::chain_master [$db findMaster BUFx4_ASAP7_75t_L]
@@ -34,7 +38,7 @@ set ::gate_master  [$db findMaster ICGx4_ASAP7_75t_R]
 if {$::trunk_master eq "NULL" || $::port_master eq "NULL" || $::chain_master eq "NULL" || $::gate_master eq "NULL"} {
   utl::error FLW 960 "top_clock_trunk: trunk, port, chain or gate master missing"
 }
-set segment_um   [expr {[info exists ::env(TOP_TRUNK_SEGMENT)] ? $::env(TOP_TRUNK_SEGMENT) : 200.0}]
+set segment_um   [expr {[info exists ::env(TOP_TRUNK_SEGMENT)] ? $::env(TOP_TRUNK_SEGMENT) : 100.0}]
 set chain_length [expr {[info exists ::env(TOP_CHAIN_LENGTH)]  ? $::env(TOP_CHAIN_LENGTH)  : 8}]
 if {$chain_length < 1} {
   utl::error FLW 966 "top_clock_trunk: TOP_CHAIN_LENGTH must be at least 1"

@@ -70,7 +70,11 @@ source $::env(FLOW_SCRIPTS_DIR)/top_clock_tune.tcl
 # 55 ps here (SS, placement estimate) has its driver upsized, BUFx4 to BUFx8
 # to BUFx12 to BUFx16f, for up to three rounds. Where a pin is still over
 # 60 ps, the net's register pins over 50 ps get a BUFx8 of their own at
-# their centroid (buffer-driven nets only; tile and SRAM pins stay).
+# their centroid, fed from the same net as the leaf's own buffer, so that they
+# keep about the leaf's arrival (buffer-driven nets only; tile and SRAM pins
+# stay). In run P14 the new buffer hung below the leaf, and one port register
+# (u_node_input/west_children[351]) arrived 46.4 ps after the port registers'
+# mean, against 45.45 ps.
 proc clock_sinks_over {limit} {
   set found {}
   foreach pin [all_registers -clock_pins] {
@@ -90,6 +94,46 @@ proc clock_drivers_of {pins} {
     }
   }
   return [dict keys $drivers]
+}
+
+# Clock pins of the clk registers that a port's path starts or ends at, and
+# those of the registers that capture from an input port
+proc port_register_clock_pins {} {
+  set skip [get_ports {clk reg_clk rst_n reg_rst_n scan_en test_mode scan_in* scan_out*}]
+  set inputs  [delete_from_list [all_inputs] $skip]
+  set outputs [delete_from_list [all_outputs] $skip]
+  set found [dict create input {} output {}]
+  foreach side {input output} {
+    # endpoints first: a property query may run the search again and free the paths
+    set pins {}
+    if {$side eq "input"} {
+      foreach path [find_timing_paths -from $inputs -group_path_count 20000 -endpoint_path_count 1] {
+        lappend pins [get_property $path endpoint]
+      }
+    } else {
+      foreach path [find_timing_paths -to $outputs -group_path_count 20000 -endpoint_path_count 1] {
+        lappend pins [get_property $path startpoint]
+      }
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in {rtu_tile fakeram_256x64}} {
+        continue
+      }
+      set clock_pin [get_pins -of_objects $cell -filter "is_register_clock==1"]
+      if {[llength $clock_pin] != 1} {
+        continue
+      }
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} {
+        dict set found $side [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return $found
 }
 
 proc repair_clock_pin_slew {} {
@@ -118,6 +162,7 @@ proc repair_clock_pin_slew {} {
   }
 
   set block [ord::get_db_block]
+  set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set split 0
   foreach name [clock_drivers_of [clock_sinks_over 60.0]] {
     if {![string match BUFx* [get_property [get_cells $name] ref_name]]} {
@@ -134,7 +179,7 @@ proc repair_clock_pin_slew {} {
         continue
       }
       if {[get_property $pin is_register_clock] && $slew ne "" && $slew > 50.0} {
-        lappend far $pin
+        lappend far [sta::sta_to_db_pin $pin]
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         incr sum_x $x
         incr sum_y $y
@@ -143,11 +188,19 @@ proc repair_clock_pin_slew {} {
     if {[llength $far] == 0} {
       continue
     }
+
+    # a sibling of the leaf buffer, fed from its input net
     incr split
-    set buffer_name "clk_slew_split_$split"
-    # insert_buffer appends a number to the names it is given
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $far \
-      -buffer_name $buffer_name -net_name "clk_slew_split_net_$split"]]
+    set driver [$block findInst $name]
+    set inst [odb::dbInst_create $block $split_master "clk_slew_split_$split"]
+    set out [odb::dbNet_create $block "clk_slew_split_net_$split"]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect [[$driver findITerm A] getNet]
+    [$inst findITerm Y] connect $out
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
     $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
     $inst setPlacementStatus PLACED
     utl::info FLW 988 "top_cts_post: [llength $far] register pins of $name on [$inst getName]"
@@ -163,4 +216,67 @@ proc repair_clock_pin_slew {} {
 }
 repair_clock_pin_slew
 
-source $::env(FLOW_SCRIPTS_DIR)/cts_repair.tcl
+# ----------------------------------------------------------------------------
+# Port budgets and repair
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# Registers that capture from a south input port get 30 ps of extra hold
+# margin here, in the flow alone. In run P14 such paths (ray_data into
+# load_ray) held +5 ps at this stage and -26.8 ps at global route: their
+# wires cross the south tiles on M7, and the column trees settle. Sign-off
+# keeps the SDC's 8 ps. The margin goes on the clock pins of registers whose
+# data pin a south port drives through buffers alone, so that no
+# register-to-register hold check takes it. Given to the west and east input
+# registers too (773 in all), it put about five hold buffers on each
+# node_data input at the west end of the spine, where global routing then
+# overflowed (run P15).
+proc driving_port {iterm} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return NULL
+}
+
+set port_hold_margin 30
+set hold_uncertainty 8
+set south_edge [expr {[[[ord::get_db_block] getDieArea] yMin] + [[ord::get_db_block] getDbUnitsPerMicron]}]
+set input_pins {}
+foreach clock_pin [dict values [dict get [port_register_clock_pins] input]] {
+  set data [[[sta::sta_to_db_pin $clock_pin] getInst] findITerm D]
+  if {$data eq "NULL"} {
+    continue
+  }
+  set port [driving_port $data]
+  if {$port ne "NULL" && [[$port getBBox] yMin] < $south_edge} {
+    lappend input_pins $clock_pin
+  }
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] $input_pins
+utl::info FLW 990 "top_cts_post: $port_hold_margin ps more hold margin at [llength $input_pins] registers fed by south input ports"
+
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_min_period
+report_tns
+report_wns
+report_worst_slack -min

@@ -62,16 +62,22 @@ if {$moved != 16} {
   utl::error FLW 985 "top_cts_pre: moved $moved root clock gates, expected 16"
 }
 
-# The clk trunk and the column taps (top_clock_trunk.tcl)
-source $::env(FLOW_SCRIPTS_DIR)/top_clock_trunk.tcl
-
 # The enables now cross the spine, so their nets are buffered again. Every
-# signal net is also cut into wires of at most 100 um, with 30% slew and 20%
-# capacitance margins. In run P13 the quadrant broadcast nets (one inverter
+# signal net is also cut into wires of at most 100 um, with a 60% slew and a
+# 20% capacitance margin. In run P13 the quadrant broadcast nets (one inverter
 # to four tile pins about 280 um apart) read 350 ps here and 600 ps routed at
 # SS, against the 320 ps limit, and repair_design by slew alone reported them
 # repaired while leaving them as they were; the wire-length bound buffers them.
+# In run P14, at a 30% margin, INVx1 drivers of 80 to 93 um gather and drain
+# wires read 195 to 222 ps here and 360 to 424 ps routed. At 60% they become
+# INVx2 at 107 to 127 ps.
+source $::env(FLOW_SCRIPTS_DIR)/top_port_registers.tcl
+
 estimate_parasitics -placement
-repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
+repair_design -max_wire_length 100 -slew_margin 60 -cap_margin 20
+
+# The clk trunk and the column taps (top_clock_trunk.tcl), drawn after the
+# repair so that it keeps its drawn buffers
+source $::env(FLOW_SCRIPTS_DIR)/top_clock_trunk.tcl
 detailed_placement
 utl::info FLW 986 "top_cts_pre: $moved root clock gates placed at their tile clock pins"
