@@ -39,6 +39,9 @@ P11   girasol_rtu     5_2_route    n/a        n/a          n/a       0          
 P12   girasol_rtu     6_final      -9.9       n/a          -50.6     0          0 (router)   7,933            top_clock.rst
 P13   girasol_rtu     6_final      -9.5       -9.5         -29.4     0          0 (signoff)  7,915            top_signoff.rst
 P14   girasol_rtu     6_final      -85.1      n/a          -7.5      0          1,285 (ECO)  n/a              top_p14.rst
+P15   girasol_rtu     5_1_grt      -57.8      -4,047       -40.7     0          n/a          n/a              top_p15.rst
+P16   girasol_rtu     4_cts        -46.4      -217         +4.9      n/a        n/a          n/a              top_p15.rst
+P17   girasol_rtu     5_1_grt      -99.9      -12,324      -66.5     0          n/a          n/a              top_p15.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -48,3 +51,6 @@ SRAM excluded at the top). T1's area is the synthesized cell area. The
 timing of P12 and P13 is sign-off's (``signoff`` slack, both modes, every
 corner), not the flow's. P14's is sign-off's slack check alone, on a final
 database whose ECO routing left 1,285 router violations (provisional).
+P15 and P17 are read at global-route estimates with the SDC read again, one
+corner a session. P15's first tree stage overflowed at global route
+(2,435 at iteration 15) and was stopped. P16 is the flow's tree-stage figure.
