@@ -235,7 +235,8 @@ $(TOP_RESULTS)/girasol_rtu_slow.lib: $(TOP_RESULTS)/6_final.gds $(STAMPS)/tile_v
 
 $(TOP_RESULTS)/girasol_rtu_typical.lib: $(TOP_RESULTS)/girasol_rtu_slow.lib
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) ABSTRACT_SOURCE=6_final CORNERS=typical \
-	  TYPICAL_LIB_FILES="$(TT_LIBS)" RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  TYPICAL_LIB_FILES="$(TT_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(TILE_RESULTS)/rtu_tile_typical.lib" \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_typical run
 
 top-report: $(TOP_RESULTS)/3_place.odb
