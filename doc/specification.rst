@@ -427,7 +427,8 @@ the tiles (section 17).
 
 ``clk`` is distributed by a drawn trunk rather than by the tree builder
 alone. A binary trunk of BUFx24 along the spine centre, fed from a BUFx12 at
-the ``clk`` pin and with wires of up to 200 um between stages, ends in one tap
+the ``clk`` pin and with wires of up to 100 um between stages (200 um up to
+run P16), ends in one tap
 for each of the eight tile columns. Each tap drives the root gates of its
 column's two tiles and, where the column holds top registers, a chain of BUFx4
 to the column's register net. The root gates are ICGx4, because an ICGx1 gave
@@ -444,10 +445,20 @@ chains hold 5 to 8 buffers of about 27 ps at SS and are tuned against the
 tile's early view (253.3 ps). The ECO stage tunes them again on the routed
 extraction against the routed view (235.5 ps). In runs P13 and P14 it then
 hung each port register more than 20 ps from the port registers' mean on the
-nearest column leaf within 40 um that arrives at least 10 ps nearer the mean.
+nearest column leaf within 40 um that arrives at least 10 ps nearer the mean;
+from run P15 on, port registers stay on their leaves after routing.
 From run P14 on, the clock driver of a register pin with more than 55 ps of
 slew at SS is upsized after the chains, and a net with a pin still over 60 ps
-gets a BUFx8 at the centroid of its slow pins.
+gets a BUFx8 at the centroid of its slow pins. From run P17 on, that buffer
+is a sibling of the leaf's own buffer, fed from the same net, so that the
+registers it takes keep about the leaf's arrival.
+
+The registers that a south input port drives through buffers alone are
+placed at the spine's south edge above their pins (from run P17), so that each
+such input crosses its tile in one straight wire of about 130 um. At the tree
+stage they take 30 ps more hold margin than the SDC's 8 ps, because the hold
+of those paths read about 30 ps worse at global route than on placement
+estimates (run P14).
 
 Every top register, the port registers among them, must arrive within 30 ps
 of the registers' mean at SS and FF. The routed top of run P13 has all 9,398

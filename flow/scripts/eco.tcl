@@ -94,8 +94,16 @@ if {[worst min] < 0} {
 if {[llength [info procs level_eco_after_hold]]} {
   level_eco_after_hold
 }
+# The setup repair estimates each net it touches from its global route. In
+# run P17 it stopped with RSZ-0074 (a route to one of the two pins of
+# u_tile_clocks/_084_) whether or not the hold buffers' nets were routed
+# globally first, so a stop there leaves setup to sign-off and the ECO goes on.
 if {[worst max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  global_route -start_incremental
+  if {[catch {repair_timing -setup -setup_margin 0 -skip_pin_swap -verbose} message]} {
+    utl::warn FLW 957 "eco: setup repair stopped ($message), setup [format %.1f [sta::time_sta_ui [worst max]]] ps"
+  }
 }
 
 # Only new and resized cells move in legalisation.

@@ -44,7 +44,7 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-set moved 0
+set moved_registers 0
 set farthest 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getBBox] yMin] >= $south_limit || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
@@ -96,7 +96,7 @@ foreach bterm [$block getBTerms] {
     $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $edge_y
     $inst setPlacementStatus PLACED
   }
-  incr moved
+  incr moved_registers
 }
 utl::info FLW 951 [format "top_port_registers: %d south input registers moved to the spine edge above their pins, farthest %.1f um" \
-  $moved [expr {$farthest / double($micron)}]]
+  $moved_registers [expr {$farthest / double($micron)}]]
