@@ -42,6 +42,7 @@ P14   girasol_rtu     6_final      -85.1      n/a          -7.5      0          
 P15   girasol_rtu     5_1_grt      -57.8      -4,047       -40.7     0          n/a          n/a              top_p15.rst
 P16   girasol_rtu     4_cts        -46.4      -217         +4.9      n/a        n/a          n/a              top_p15.rst
 P17   girasol_rtu     5_1_grt      -99.9      -12,324      -66.5     0          n/a          n/a              top_p15.rst
+P17   girasol_rtu     6_final      -105.3     -1,349       -4.8      0          0 (router)   n/a              top_p15.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -54,3 +55,5 @@ database whose ECO routing left 1,285 router violations (provisional).
 P15 and P17 are read at global-route estimates with the SDC read again, one
 corner a session. P15's first tree stage overflowed at global route
 (2,435 at iteration 15) and was stopped. P16 is the flow's tree-stage figure.
+P17's final row is sign-off's slack check (both modes, every corner), with
+the router's count; drc was not run on it.

@@ -135,3 +135,54 @@ on the routed extraction exists to correct (P14's routed columns spread over
 
 Detailed routing went ahead on these figures, since its ECO stage tunes the
 chains on the routed extraction before any repair.
+
+5 P17: detailed routing and the ECO stage
+=========================================
+
+Detailed routing converged from 32,199 violations after the first pass to 0
+in 80 min on 12 threads. The ECO stage read the routed extraction
+(``build/girasol_rtu/logs/.../5_4_eco.log``):
+
+.. code-block:: text
+
+   top_clock_tune (routed): tile pins 457.3 ps late, insertion 235.5 ps (routed view), target 704.6 ps;
+       round 1: columns 0 to 5 at 727.4, 726.7, 769.8, 789.2, 704.7, 702.0 ps; chains -1, -1, -2, -3, 0, 0
+       round 2: columns at 698.9 to 715.5 ps, no change
+   port budgets count from u_node_input/centre_origin[1] (clk), u_reg_port/request_data[27] (reg_clk)
+   after the chains (SDC read again): setup -152.8 ps, hold -35.0 ps (new chain nets without wires)
+   flow hold repair: 441 endpoints, 128 buffers, hold +5.0 ps; the hold step added none
+   setup repair: 69 endpoints; stopped with RSZ-0074 on u_tile_clocks/_084_ (tile_rst[15]), setup -102.5 ps
+   636 cells changed; 3,355 cells beside them, whose 4,713 nets were routed again; 5,879 nets in all
+   ECO routing: 17,855, 1,355, 822, 38, 7, 7 and 0 violations, one try, about 60 min
+
+The setup repair stopped twice more on the same net with RSZ-0074, also with
+the hold buffers' nets routed globally first. ``eco.tcl`` now warns and goes
+on when it stops, so P17's ECO made no setup repair. Its routing met no
+DRT-1231 and ended at 0 violations in one try, where P14's needed three tries
+and ended at 1,285.
+
+6 P17: sign-off checks
+======================
+
+``signoff run signoff/girasol_rtu.toml --only ...`` on P17's final database,
+in two runs beside each other (``--out /var/cache/...``, not the default
+folder). drc and the RTL checks (bench, coverage, mutants, gatesim) were not
+run on P17.
+
+.. code-block:: text
+
+   electrical  slew/SS 4 pins over 320 ps, worst 337.5 ps (wire16917/A); TT, FF and capacitance pass
+   slack       setup/func/SS -105.3 ps, u_tile_clocks/tile_rst[15] -> tiles[8].u_tile/rst (63 endpoints, TNS -1,349 ps)
+               output_setup/func/SS -10.2 ps, u_node_input/u_ready/ready -> node_ready
+               hold/func/FF and hold/shift/FF -4.8 ps, ray_data[137] -> u_ray_loader/load_ray[137] (24 endpoints, -44.9 ps in all)
+               hold at SS and TT and every other setup item pass
+   pass        size, structure, placement, equiv, crossings, grid, power, macros, parasitics, corners, lvs, ir
+
+The worst setup paths run from registers far from their loads over long
+repeater chains: ``tile_rst[15]`` in column 4 to the reset pins of tiles 0
+and 8, ``u_reset_sync/stage[1]`` and ``u_update_router`` to the broadcast
+valid registers, and ``u_registers`` to the register port. At the tree stage
+setup was within 3 ps, so the ECO's chain step and hold buffers moved these
+paths, and the setup repair that would have followed stopped. Port hold at
+the south inputs improved from -27.6 ps (P13) to -4.8 ps, and slew from 2,659
+pins (P13) and 151 (P14) to 4.

@@ -10,24 +10,26 @@ control, the 256x64 stack SRAM and the leaf, update, ray, result and register
 ports. The design is ASAP7 SystemVerilog, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top (run P13): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_route.png)
+![Routed top (run P17): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p17_route.png)
 
 ## Status
 
 The design is not signed off. The tile (`rtu_tile`) passes its whole
 `signoff` run (`SIGNOFF PASS rtu_tile`, run T7). The top (`girasol_rtu`) is
-routed to GDS with sixteen tile copies and the stack SRAM; its last whole
-`signoff` run (P13) is open on port timing, slew, one clock pin's slew and the
-throughput goal, each listed with its figure and cause in `signoff/pending`.
-The throughput goal stays open after three attempts (15.9928 tests per cycle,
-`runs/throughput.rst`). Runs P14 to P17 work on the top's other items
-(`runs/top_p14.rst`, `runs/top_p15.rst`); `make` builds P17. The RTL is frozen
+routed to GDS with sixteen tile copies and the stack SRAM. Its latest run,
+P17 (`runs/top_p15.rst`), passes sign-off's lvs, ir, clocks and the other
+layout checks that were run, and is open on setup (-105.3 ps at SS on 63
+endpoints), port hold (-4.8 ps at FF) and 4 slew pins, each listed with its
+figure and cause in `signoff/pending`. Its drc was not run; P13's whole run
+passed drc. The throughput goal stays open after three attempts (15.9928
+tests per cycle, `runs/throughput.rst`). `make` builds P17. The RTL is frozen
 at commit 6f7ed99, and both levels are about twice their planned cell counts
 (`runs/tile_size.rst`).
 
 The table below gives each target of the specification against the latest
 measured figure, with its run. The runs were recorded at commits 7bedf74
-(T7), 83f7613 (P13) and e04e844 (P14). Timing is at SS (0.63 V, 100 C) with 5% OCV derates
+(T7), 83f7613 (P13) and e04e844 (P14); P17 was built by the flow of this
+commit. Timing is at SS (0.63 V, 100 C) with 5% OCV derates
 and 27 ps setup uncertainty, and hold is the worst of SS and FF. Power and
 IR-drop figures are estimates, because the stack SRAM has a typical-only
 model. P14's figures are provisional, because its ECO routing left 1,285
@@ -37,15 +39,15 @@ router violations.
 | --- | --- | --- | --- |
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7 |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7 |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | -9.5 ps, one endpoint (`ray_slot[2]` into the ray loader) | P13 |
-| Hold, top | >= 0 | -27.6 ps at SS, -25.2 ps at FF (`ray_data` inputs into the ray loader) | P13 |
-| Slew, capacitance, top | no pin over | 2,659 slew pins at SS (worst 600.8 ps), 6 or 7 capacitance pins; P14: 151 slew pins, none over capacitance | P13, P14 |
-| Clock-pin slew | <= 60 ps at TT | 62.1 ps on one pin; P14: passes | P13, P14 |
-| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top: all 9,398 `clk` registers within 30 ps at SS and FF | T7, P13 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | -105.3 ps, 63 endpoints (`tile_rst[15]` into the tiles' reset pins and other long control nets); P13: -9.5 ps | P17, P13 |
+| Hold, top | >= 0 | -4.8 ps at FF, 24 `ray_data` inputs; P13: -27.6 ps | P17, P13 |
+| Slew, capacitance, top | no pin over | 4 slew pins at SS (worst 337.5 ps), none at TT or FF, no capacitance pin; P13: 2,659 and 7 | P17, P13 |
+| Clock-pin slew | <= 60 ps at TT | 57.1 ps (`signoff` clocks pass) | P17 |
+| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top 32.3 ps at SS (over the 30 ps plan), 26.5 ps at FF, within sign-off's 45.45 ps (0 of 960 over) | T7, P17 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
 | Global-route overflow | 0 | tile 0, top 0 | T7, P17 |
-| DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: drc (stock-block rules only), lvs, routing pass | T7, P13 |
-| Static IR drop | <= 3% (1% tile, 2% top) | tile 0.11%, top 1.51% (`signoff` ir) | T7, P13 |
+| DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: lvs passes (P17), drc passes with stock-block rules only (P13) | T7, P17, P13 |
+| Static IR drop | <= 3% (1% tile, 2% top) | tile 0.11%, top passes `signoff` ir (P17; 1.51% on P13) | T7, P17 |
 | Outline | tile <= 11,100 um2, top <= 254,200 um2 | 11,083 um2 (85.7 x 129.3 um), 254,113 um2 (737.6 x 344.5 um) | T7, P13 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.9928 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
