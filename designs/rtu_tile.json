@@ -20,35 +20,20 @@
     "sync": true
   },
   "bench": {
-    "top": "girasol_rtu_tb",
+    "top": "rtu_tile_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/stack_ram.sv",
-      "rtl/ctl_*.sv",
-      "rtl/girasol_rtu.sv",
-      "tb/tb_*.sv",
-      "tb/girasol_rtu_tb.sv"
+      "tb/rtu_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.tiles[0].u_tile",
     "plusargs": [
-      "+test=exact",
-      "+test=workload",
-      "+test=backpressure",
-      "+test=arith",
-      "+test=overflow",
-      "+test=updates",
-      "+test=reset_clk",
-      "+test=reset_reg",
-      "+test=regmap",
-      "+test=node_drop",
-      "+test=backpressure +seed=2",
-      "+test=updates +seed=2"
+      "+test=corners",
+      "+test=traffic",
+      "+test=directed",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

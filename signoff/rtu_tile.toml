@@ -57,9 +57,26 @@ reason = "scan flops and the chain are inserted after synthesis"
 name = "fakeram_256x64"
 
 # ----------------------------------------------------------------------------
-# Tile bench at its own pins
+# The top's bench, where the tile stands
 # ----------------------------------------------------------------------------
+# The tile's own bench (designs/rtu_tile.json) is its main bench, since at a
+# release only that one counts: the top leaves hit_valid open, so mutants
+# that show only there cannot fail the top's bench. The top's bench runs the
+# sixteen copies on the workload and counts here for the bench and mutants.
 [[extra_bench]]
-top      = "rtu_tile_tb"
-files    = ["tb/rtu_tile_tb.sv"]
-plusargs = ["+test=corners", "+test=traffic", "+test=directed", "+test=resets"]
+top      = "girasol_rtu_tb"
+files    = ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/stack_ram.sv", "rtl/ctl_*.sv",
+            "rtl/girasol_rtu.sv", "tb/tb_*.sv", "tb/girasol_rtu_tb.sv"]
+plusargs = ["+test=exact", "+test=workload", "+test=backpressure", "+test=arith",
+            "+test=overflow", "+test=updates", "+test=reset_clk", "+test=reset_reg",
+            "+test=regmap", "+test=node_drop", "+test=backpressure +seed=2",
+            "+test=updates +seed=2"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The tile bench's traffic run (a node on 70% of cycles, with ray loads,
+# updates, drains and a reset every 400 cycles). The block's power on the
+# sustained workload, with every tile copy, is the top's (girasol_rtu.toml).
+[power]
+workload = "test=traffic"

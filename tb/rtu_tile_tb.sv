@@ -283,8 +283,8 @@ module rtu_tile_tb;
     hit_code   = word[19:18];
     drain_code = word[21:20];
 
-    if (scan_out !== 1'b0)
-      fail("scan_out is not 0");
+    // scan_out is not judged: the scan chain is inserted after synthesis, so
+    // scan_out is 0 in the RTL and the last chain flop's output in a netlist.
 
     if (hit_code == EXPECT_LOW) begin
       if (hit_valid !== 1'b0)

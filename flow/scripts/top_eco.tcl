@@ -68,7 +68,77 @@ proc level_eco_repair {} {
   read_level_sdc
   utl::info FLW 996 [format "top eco: after the chains, setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  port_capture_delays
 }
+
+# Port-input captures given a later clock
+# An input budget counts from the register nearest the mean clock arrival,
+# launched late and captured early under the 5% derates, so an input path
+# keeps about 70 ps less than its budget at SS. The node_valid flag of the
+# west port reaches its five handshake registers (u_node_input/u_ready/ready,
+# closed, cooldown[1:0], read_valid) 330 um from the pin through four wire
+# repeaters and three gates, 356 ps, and in run P18 the ECO left them at
+# -39.1 ps after sizing; these registers arrive 17 to 19 ps before the mean.
+# Each register that captures from an input port with a setup miss gets
+# BUFx2 cells in series in front of its clock pin, one at a time, while its
+# D pin misses by more than 5 ps, the paths it launches keep 10 ps more than
+# the next cell takes, and its clock stays within 30 ps after the mean at SS
+# (the sign-off window on port registers is 45.45 ps). The sizing and the hold
+# repair that follow see the new clock.
+proc port_capture_delays {} {
+  set mean [mean_clock_arrival clk slow]
+  set captures {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max 0 \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set captures [get_full_name $pin] $pin
+    }
+  }
+  set serial 0
+  dict for {name pin} $captures {
+    set cell [get_cells -of $pin]
+    set cell_name [get_full_name $cell]
+    set clock_pin [get_pins -quiet $cell_name/CLK]
+    set outputs [get_pins -quiet "$cell_name/QN $cell_name/Q"]
+    if {[llength $clock_pin] == 0 || [llength $outputs] == 0} {
+      continue
+    }
+    set before [get_property $pin slack_max]
+    set step 0.0
+    set added 0
+    while {$added < 4} {
+      set slack  [get_property $pin slack_max]
+      set launch [get_property [lindex $outputs 0] slack_max]
+      set offset [expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex \
+                     [lindex [$clock_pin vertices] 0] rise 1] clk slow]] - $mean}]
+      set next [expr {max($step, 15.0)}]
+      if {$slack >= 5.0 || $launch < $next + 10.0 || $offset + $next > 30.0} {
+        break
+      }
+      set location [[sta::sta_to_db_inst $cell] getLocation]
+      set micron [[ord::get_db_block] getDbUnitsPerMicron]
+      incr ::clock_delay_serial
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $clock_pin] \
+        -location [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]] \
+        -buffer_name "eco_clock_delay_$::clock_delay_serial" -net_name "eco_clock_delay_net_$::clock_delay_serial"
+      set step [expr {[get_property $pin slack_max] - $slack}]
+      incr added
+    }
+    incr serial $added
+    utl::info FLW 924 [format "top eco: %s, %d clock delay cells, setup %.1f to %.1f ps, launch slack %.1f ps, clock %.1f ps from the mean" \
+      $name $added $before [get_property $pin slack_max] \
+      [get_property [lindex $outputs 0] slack_max] \
+      [expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] clk slow]] - $mean}]]
+  }
+  # The timer's worst slack read -2704.5 ps after these insertions on P18's
+  # database, with no path behind it; the constraints are read again, which
+  # also picks the budgets' reference register on the new trees.
+  read_level_sdc
+  utl::info FLW 925 [format "top eco: %d clock delay cells on %d port captures, setup now %.1f ps" \
+    $serial [dict size $captures] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+set ::clock_delay_serial 0
 
 # The flow's hold repair has left port-input endpoints behind (RSZ-0064) in
 # an earlier run, though their setup slack was ample. Each endpoint still
