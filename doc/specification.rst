@@ -824,6 +824,32 @@ at least 2,000 cycles. The window includes packet ends and loads, and the node
 cache answers within 8 cycles. The goal is 16. Mutants run from the first
 landing whose testbench passes, and coverage from RTL freeze.
 
+The tile has a bench of its own at its pins (``tb/rtu_tile_tb.sv``), which is
+its main bench at sign-off, with the block's bench as its extra bench. Its
+cases come from ``model/gen_tile_cases.py`` (``tests/cases/tile/``), checked
+against the same reference model:
+
+================  =============================================================
+Run               Traffic and checks
+================  =============================================================
+``corners``       nodes and rays aimed at an FP corner class on each axis
+                  (special exponents, NaN patterns, flushed operands), with
+                  few resets
+``traffic``       a node on 70% of cycles with ray loads, updates and drains,
+                  and a reset every 400 cycles; activity for the tile's power
+``directed``      nodes that aim one axis at a corner of the frame transform
+                  or the plane add and leave the other two neutral, so that a
+                  one-step error reaches the hit distance
+``resets``        resets every 40 cycles in traffic
+================  =============================================================
+
+Each run checks ``hit_valid``, the child results and the drain against the
+model in every cycle, and the valid timing at the tile's pins. ``scan_out``
+is not judged: the chain is inserted after synthesis, so the port is 0 in the
+RTL and follows the chain's last flop in a netlist. At a release only the
+main bench counts, and the block leaves the tile's ``hit_valid`` unconnected,
+so the tile's mutants are judged on its own bench.
+
 15.1 RTL freeze
 ---------------
 
@@ -870,7 +896,8 @@ P18    ``ctl_tile_clocks``: the block that holds the sixteen tile reset and
 
 Sign-off is the installed ``signoff`` command, run with
 ``signoff/rtu_tile.toml`` for the tile and then ``signoff/girasol_rtu.toml``
-for the top. The tile is tested where it stands, by the top's testbench. The
+for the top. The tile is tested by its own bench at its pins and, where it
+stands, by the top's testbench (section 15). The
 project's own scripts cover what the command does not measure.
 
 ===========================================  ==================================

@@ -165,15 +165,32 @@ the ungated branch).
 The tile's release run (``signoff run signoff/rtu_tile.toml --release -j 3``)
 ended ``SIGNOFF FAIL`` on mutants alone: 21 of 30 caught (bar 85%) and 13 of
 20 control mutants (bar 70%). At a release an extra bench does not count, so
-the tile's mutants are judged on the top's bench only. That bench reaches the
+the tile's mutants were judged on the top's bench only. That bench reaches the
 tile through the top, which leaves the tile's ``hit_valid`` unconnected, so
 two of the survivors (``node_stage`` terms of ``hit_valid``) cannot be caught
 there at all. The same draw with the tile's own bench counted is 30 of 30 and
-19 of 20. The tile bench gained directed FP corner vectors, resets in traffic
-and a valid-timing check from its pins after the rebuild (commit 2da22a0);
-that does not change the release figure. Making the tile bench the tile's
-main bench, or adding FP corner and reset traffic to the top's bench, is
-left open.
+19 of 20.
+
+Commit 5fc1df6 makes the tile bench (``tb/rtu_tile_tb.sv``) the tile's main
+bench in ``designs/rtu_tile.json`` and lists the top's bench as its extra
+bench. A first release run on P18's tile databases then failed gate
+simulation and power on all four tile runs: the bench judged ``scan_out`` to
+be 0, which holds for the RTL but not for a netlist with the scan chain,
+where ``scan_out`` follows the chain's last flop. The bench no longer judges
+``scan_out``. The second release run on the same databases
+(``signoff run signoff/rtu_tile.toml --release -j 4``) passed 27 checks,
+mutants included, and failed ``record`` alone: the recorded figures were
+those of the top's bench (``bench_cycles`` 9,403, power 11.23 mW), where
+the tile's own bench gives 2,416 cycles and 17.25 mW on its ``traffic`` run.
+The tile's sign-off in the make run at 5fc1df6 (``--record``) then ended
+``SIGNOFF PASS rtu_tile`` (27 checks) and recorded the new figures in
+``runs/signoff.csv``. Its mutant notes: 96.7% of all mutants and 95.0% of
+control mutants by the tile's own bench alone, which binds at a release;
+survivor 99 (``u_slab.any_nan``, ``value[18:11] == 8'd255`` stuck at 0) is
+the one left. The tile's power figure now comes from the tile bench's
+``traffic`` run (a node on 70% of cycles, with ray loads, updates, drains and
+a reset every 400 cycles), and the block's power on the sustained workload
+stays the top's.
 
 6 Starts, open items and what was not run
 =========================================
