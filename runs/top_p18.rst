@@ -192,7 +192,127 @@ the one left. The tile's power figure now comes from the tile bench's
 a reset every 400 cycles), and the block's power on the sustained workload
 stays the top's.
 
-6 Starts, open items and what was not run
+6 ECO at commit 5fc1df6
+=======================
+
+The make run was resumed at commit 5fc1df6, in the same build folder. Its
+content stamps left synthesis to the filled routed database as they were (no
+input of those stages changed after c4c8f4f), so the top restarted at its ECO
+stage, on P18's routed database, and the tile's sign-off ran again on its new
+bench (section 5).
+
+6.1 The ``node_valid`` paths
+----------------------------
+
+An ECO run on P18's routed database, stopped before its routing
+(``eco_dry.tcl``, a copy of ``eco.tcl`` that reports and exits; not committed),
+gave the cause of the -39.1 ps. After the column chains the mean register
+arrival at SS is 708.9 ps (``mean_clock_arrival``), and the budgets count from
+``u_node_input/west_children[142]``, the register nearest the mean at both
+corners. Under the 5% derates that reference launches late (753.8 ps) and the
+capturing register ``u_node_input/u_ready/ready`` is taken early (648.5 ps;
+692.3 ps midway, 16.6 ps before the mean), so an input path keeps about 105
+ps less than its 499 ps budget before uncertainty (27 ps) and setup (23.8
+ps). The path itself takes 356 ps from the pin to the D pin: four wire
+repeaters over the 330 um from the west edge and three gates.
+
+.. code-block:: text
+
+   node_valid (in)                    1189.6
+   wire4973/Y   BUFx16f_ASAP7_75t_SL    30.3
+   wire15674/Y  BUFx12f_ASAP7_75t_SL    57.9
+   wire4972/Y   BUFx16f_ASAP7_75t_SL    68.8
+   wire7702/Y   BUFx12f_ASAP7_75t_SL    87.2
+   u_ready/_07_ NAND2x2 ... _13_ AND2x4  110.5
+   ready/D                            1545.7   required 1506.6 (ECO's own view)
+
+The five registers on ``node_valid`` arrive 16.6 to 19.1 ps before the mean
+at SS, and the paths they launch keep 18 to 595 ps. ``top_eco.tcl`` now gives
+each register that captures from an input port with a setup miss BUFx2 cells
+in front of its clock pin, one at a time, while its D pin misses by more than
+5 ps, its launched paths keep 10 ps more than the next cell takes, and its
+clock stays within 30 ps after the mean at SS (sign-off's window on port
+registers is 45.45 ps). Each cell adds about 15.7 ps. The timer's worst slack
+read -2,704.5 ps after the insertions with no path behind it, so the SDC is
+read again afterwards.
+
+.. code-block:: text
+
+   top eco: after the chains, setup -59.7 ps, hold -22.8 ps
+   top eco: u_node_input/cooldown[0], 2 clock delay cells, setup -59.7 to -28.3 ps, clock 17.1 ps from the mean
+   top eco: u_node_input/u_ready/ready, 2 clock delay cells, setup -56.3 to -24.8 ps, launch slack 18.4 ps
+   top eco: u_node_input/read_valid, cooldown[1], closed: 2 cells each, to -9.7, -9.9, -7.3 ps
+   top eco: u_ray_loader/load_ray[5], 2 cells, -14.1 to +17.6 ps; 3 more registers, 1 cell each
+   top eco: 15 clock delay cells on 9 port captures, setup now -37.7 ps
+   repair_timing -setup: -37.7 ps on 10 endpoints to -7.8 ps on 2 (ready, cooldown[0])
+
+``ready`` stops at two cells because the path it launches keeps 18.4 ps. The
+lasting fix is placement: the west handshake registers at their pins, so that
+the 330 um fall on the paths from the packet state, which have the whole
+cycle. It needs a new placement and was not made in this run.
+
+6.2 Legalisation of the ECO's cells
+-----------------------------------
+
+The same stopped run listed each new or resized cell that legalisation moved
+more than 5 um: 271 cells, the farthest 134.4 um. They are hold buffers and
+slew buffers that the repairs place at a tile's input pin, over the south
+tiles (y = 7 to 77 um), and that legalisation moves to the spine's lowest
+rows (y = 135 to 141 um). The buffer then sits on the route between the
+spine and the tile pin rather than at the pin, so it still delays the path,
+but the ECO timed it at the pin and without the wire it now drives.
+
+6.3 Routing
+-----------
+
+The ECO routing stopped on DRT-1231 at the same pins as P18's first start:
+try 1 at ``u_leaf_queue/storage[993]/SE`` (net4622), try 2 at
+``quadrants[0].u_broadcast/tile_node_planes[41]/SE`` and ``[137]/SE``
+(net4759, net4762), each about 25 minutes in. The router repeats exactly at
+its fixed thread count, and so did the stops; their cause is still not
+confirmed.
+
+The database that the ECO hands to the router was written by a stopped copy
+of the stage (``eco_dry_route.tcl``, not committed) and read for these three
+pins:
+
+* None of the three flops is new, moved or resized, and no cell within 2 um
+  of them was changed by the ECO; none is among the cells beside the changes.
+* Their scan-enable nets (51, 50 and 55 pins) keep their routed wires into
+  the router, and each is driven by a BUFx24 that the tree stage's
+  ``repair_design`` inserted (``load_slew4623``, ``load_slew4760``,
+  ``load_slew4763``).
+* The block has 265 scan-enable nets with 10,058 pins.
+
+So the router's complaint is about wires it did not have to touch. Its
+wrapper destroyed each named net's wires and tried again. The third try
+passed its first pass and did not converge:
+
+.. code-block:: text
+
+   try 3 violations by iteration: 46,428  29,020  28,419  27,559  27,518  27,509
+   iterations 6 to 64: 27,509 each, each iteration ending in 0 seconds
+   FLW-0994: eco: after, setup -41.3 ps, hold -43.2 ps at global-route estimates
+
+Most of the 27,509 are shorts and end-of-line keep-outs on M2 to M4. An
+iteration that ends in no time routes nothing: the router found no worker
+that it could change, which points at state left from the two stopped tries
+in the same session rather than at the design. P14's third try ended the
+same way (1,285 violations, also unchanged over its last iterations). The
+make run went on to the final stage with that database and was stopped
+there when the machine was replaced; its top databases, its sign-off run and
+its hand-off views were lost with the build folder.
+
+The router raises DRT-1231 when a pin is reached by an existing wire of its
+net inside a worker's box while none of the pin's access points lies in that
+box. The three pins' flops are untouched, so their access points in the
+ECO's routing differ from those that the first routing connected to. Two
+next steps follow, neither tried yet: recompute pin access on the ECO's
+database before routing (``pin_access``) and destroy the wires of every net
+whose wire ends on a pin at no access point; and never retry the router in
+the session that it stopped in.
+
+7 Starts, open items and what was not run
 =========================================
 
 P18 was started four times from an empty build folder. The first two starts
@@ -202,18 +322,17 @@ tree stage, which left ``tile_rst[1]`` at 81.8 ps of clock slew at TT, and
 the split by spine edge was added. Each start ran the whole flow of one
 commit from an empty folder; the fourth is that of commit c4c8f4f.
 
-When this record was written, the top's ECO routing was in its third try,
-which had passed the first pass without DRT-1231 and left 47,181 violations
-to its later passes, so the top's final database, its hand-off views, its
-sign-off run, the own checks on it and the top's release run had not been
-made. The tile's figures
-above are final.
+The top's ECO routing ended with 27,509 router violations (section 6.3), so
+P18 gave no routed top: its final database, its hand-off views, its
+sign-off run, the own checks on it and the top's release run were not made.
+The tile's figures above are final.
 
 Open after P18:
 
 * ``node_valid`` into ``u_node_input/u_ready/ready`` (-39.1 ps on the ECO's
   view). The registers of the west and east handshakes are to be placed at
   their pins, as the south input registers are.
-* DRT-1231 in the ECO's routing on scan-enable pins beside its changes.
+* DRT-1231 in the ECO's routing on scan-enable pins of untouched flops,
+  and a retry in the same session that does not converge (27,509).
 * Release mutants of the tile, judged on the top's bench alone (section 5).
 * The throughput goal (``runs/throughput.rst``).
