@@ -45,6 +45,7 @@ P17   girasol_rtu     5_1_grt      -99.9      -12,324      -66.5     0          
 P17   girasol_rtu     6_final      -105.3     -1,349       -4.8      0          0 (router)   n/a              top_p15.rst
 P18   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p18.rst
 P18   girasol_rtu     5_1_grt      -27.3      -77          -55.2     0          n/a          n/a              top_p18.rst
+P18   girasol_rtu     5_4_eco      -7.8       n/a          +5.0      0          27,509 (ECO) n/a              top_p18.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -61,5 +62,8 @@ figure. P17's final row is sign-off's slack check (both modes, every corner),
 with the router's count; drc was not run on it. P18 is the rebuild of both
 levels from an empty build folder at commit c4c8f4f. Its tile row is
 sign-off's whole run, and its top row is read at global-route estimates after the
-setup repair there, with the SDC read again; the top's ECO and sign-off had
-not finished when it was recorded.
+setup repair there, with the SDC read again. Its ECO row (the make run
+resumed at commit 5fc1df6) gives the ECO's own view before routing, which
+times the nets it adds without wires, and the router's count after two
+DRT-1231 stops and a retry in the same session; the top was not judged by
+``signoff``.
