@@ -68,7 +68,7 @@ $(eval $(call content_stamp,tile_place,flow/scripts/scan_stitch.tcl))
 $(eval $(call content_stamp,tile_cts,constraints/rtu_tile/func.sdc flow/rtu_tile/backend.mk flow/scripts/clock_rc.tcl flow/scripts/cts_repair.tcl))
 $(eval $(call content_stamp,fill,flow/finish.mk))
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl))
-$(eval $(call content_stamp,top_eco,flow/scripts/eco.tcl flow/scripts/top_eco.tcl flow/scripts/top_clock_tune.tcl flow/girasol_rtu/eco.mk))
+$(eval $(call content_stamp,top_eco,flow/scripts/eco.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_clock_tune.tcl flow/girasol_rtu/eco.mk))
 $(eval $(call content_stamp,tile_views,flow/scripts/write_views.tcl))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/girasol_rtu/config.mk))
 $(eval $(call content_stamp,top_floorplan,$(TOP_FLOORPLAN_IN)))
@@ -222,6 +222,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/top_eco.md5 $(BUILD)/rtu_tile/abstract.match
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5

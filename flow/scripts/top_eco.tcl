@@ -192,48 +192,59 @@ set ::hold_serial 0
 # ----------------------------------------------------------------------------
 # Detailed routing of the ECO
 # ----------------------------------------------------------------------------
-# P14's ECO routing stopped two minutes in with DRT-1231 (a pin without an
-# access point: quadrants[3].u_broadcast/tile_ld_ray[78]/SE) on a net that
-# the ECO had not touched. eco.tcl's detailed_route is wrapped here: on
-# DRT-1231 the wires of each net named are destroyed and the router runs
-# again, up to 20 times. Any other error stops the stage.
-if {[llength [info commands ::top_eco_detailed_route]] == 0} {
-  rename ::detailed_route ::top_eco_detailed_route
+# Runs P14 and P18 stopped in the ECO's routing on DRT-1231 (a pin that an
+# existing wire of its net reaches inside a worker's box while none of the
+# pin's access points lies in that box): P14 at
+# quadrants[3].u_broadcast/tile_ld_ray[78]/SE, P18 at
+# u_leaf_queue/storage[993]/SE and then quadrants[0].u_broadcast/
+# tile_node_planes[41]/SE and [137]/SE, each about 25 minutes into the first
+# pass. All four are scan-enable pins of flops that the ECO had not touched
+# and no changed cell was within 2 um of them. Retried in the same session
+# with the named nets' wires destroyed, P18's third try passed its first pass
+# and then stayed at 27,509 violations from its 6th to its 64th iteration,
+# each iteration ending in no time, and P14's third try ended the same way
+# at 1,285. So:
+# * before routing the wires of every net on a scan-enable pin are
+#   destroyed (P18: 265 nets, 10,058 pins), and the router finds their
+#   access afresh along their global routes;
+# * this session saves the database (5_4_eco_preroute.odb) and ends instead
+#   of routing; the make rule then runs top_eco_route.tcl, whose routing
+#   tries each run in a session of their own from that database, so that a
+#   stop on DRT-1231 leaves nothing behind, and whose last session puts the
+#   fill back and writes 5_route.odb. Ending here also frees this session's
+#   memory (the routed top with its parasitics) before the router takes its
+#   own (22 GB on the top).
+foreach stale {5_4_eco_preroute.odb 5_4_eco_routed.odb 5_4_eco_route_nets.txt} {
+  file delete -force $::env(RESULTS_DIR)/$stale
 }
+if {![info exists ::env(ECO_ROUTE_STEP)]} {
 proc ::detailed_route {args} {
   set block [ord::get_db_block]
-  set log $::env(RESULTS_DIR)/5_4_eco_route_try.log
-  for {set try 1} {$try <= 20} {incr try} {
-    if {![catch {tee -file $log [list ::top_eco_detailed_route {*}$args]} message]} {
-      return
+  set se_nets [dict create]
+  set se_pins 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
-    if {$message ne "DRT-1231"} {
-      return -code error $message
+    incr se_pins
+    set net [$iterm getNet]
+    if {[$net isSpecial] || [dict exists $se_nets [$net getName]]} {
+      continue
     }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      utl::error FLW 966 "top eco: DRT-1231 without a pin name in $log"
-    }
-    foreach {line pin} $pins {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 967 "top eco: no instance for the DRT-1231 pin $pin"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 968 "top eco: no net on the DRT-1231 pin $pin"
-      }
-      set net [$iterm getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      utl::warn FLW 969 "top eco: routing try $try stopped on DRT-1231 at $pin; net [$net getName] is routed again"
+    dict set se_nets [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  utl::error FLW 959 "top eco: detailed routing still stopped on DRT-1231 after 20 tries"
+  utl::info FLW 908 "top eco: wires of [dict size $se_nets] scan-enable nets ($se_pins pins) destroyed before routing"
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_route_args.txt w]
+  puts $handle $args
+  close $handle
+  close [open $::env(RESULTS_DIR)/5_4_eco_route_nets.txt w]
+  write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb
+  utl::info FLW 909 "top eco: repaired database saved for routing (5_4_eco_preroute.odb)"
+  exit
+}
 }
