@@ -933,7 +933,12 @@ below, each with the run that made it. Timing is at SS (0.63 V, 100 C) with
 databases, and hold is the worst of the corners. Run P13 is the latest top
 with a whole sign-off run. Run P14 restarts it at the tree stage, and its ECO
 routing left 1,285 router violations, so its figures come from sign-off's
-slack, clocks and electrical checks alone and are provisional.
+slack, clocks and electrical checks alone and are provisional. Run P17's top
+was judged by sign-off's slack check (setup -105.3 ps, hold -4.8 ps,
+``runs/top_p15.rst``). The ECO routing of runs P18 and P19 did not reach a
+clean routed top (``runs/top_p18.rst``, ``runs/top_p19.rst``), so the top's
+figures below are not newer than P17; the tile's were measured again in P18
+and P19 with the same result.
 
 =====================  ===============  ==============================  ========
 Figure                 Planned          Measured                        Run
@@ -954,11 +959,14 @@ channels               6 to 10 um       7.182 um                        P1 to
                                                                         P14
 global-route overflow  0                tile 0, top 0                   T7, P13,
                                                                         P14
-setup, tile            WNS >= 0         +15.5 ps                        T7
-hold, tile             >= 0             +4.6 ps                         T7
-setup, top             WNS >= 0         -9.5 ps on one port input       P13, P14
-                                        (P13), -85.1 ps on 73 port
-                                        inputs (P14)
+setup, tile            WNS >= 0         +15.5 ps                        T7, P18,
+                                                                        P19
+hold, tile             >= 0             +4.6 ps                         T7, P18,
+                                                                        P19
+setup, top             WNS >= 0         -9.5 ps on one port input       P13, P14,
+                                        (P13), -85.1 ps on 73 port      P17
+                                        inputs (P14), -105.3 ps on 63
+                                        endpoints (P17)
 hold, top              >= 0             -27.6 ps on port inputs and     P13, P14
                                         -29.4 ps on ``rst_n`` in shift
                                         mode (P13), -7.5 ps at FF on

@@ -19,13 +19,7 @@ girasol_rtu,setup_slack_ns,-0.009538
 girasol_rtu,synth_cells,40443
 girasol_rtu,timed_endpoints,67858
 girasol_rtu,wire_length_um,1.83828e+06
-rtu_tile,bench_cycles,9403
-rtu_tile,bench_idle_end_ns,8544.15
-rtu_tile,bench_idle_start_ns,6726.15
-rtu_tile,bench_latency_max,18
-rtu_tile,bench_tests_per_cycle,15.9928
-rtu_tile,bench_window_end_ns,5385.37
-rtu_tile,bench_window_start_ns,1369.41
+rtu_tile,bench_cycles,2416
 rtu_tile,cell_area_um2,6775.25
 rtu_tile,core_area_um2,11013.9
 rtu_tile,die_area_um2,11083.3
@@ -33,7 +27,7 @@ rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,1
 rtu_tile,hold_slack_ns,0.004582
 rtu_tile,period_ns,0.909
-rtu_tile,power_mw,11.2295
+rtu_tile,power_mw,17.2523
 rtu_tile,setup_slack_ns,0.015495
 rtu_tile,synth_cells,48974
 rtu_tile,timed_endpoints,25055

@@ -15,37 +15,32 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ## Status
 
 The design is not signed off. The tile (`rtu_tile`) passes its whole
-`signoff` run (`SIGNOFF PASS rtu_tile`, run T7), and passed again when it was
-rebuilt from an empty build folder in run P18, and its release run
-(`signoff run --release`) passes on the tile's own bench, which is now its
-main bench (`runs/top_p18.rst`, section 5). The top (`girasol_rtu`) is routed to GDS
-with sixteen tile copies and the stack SRAM. Its latest judged run, P17
-(`runs/top_p15.rst`), is open on setup (-105.3 ps at SS on 63 endpoints), port
-hold (-4.8 ps at FF) and 4 slew pins, each listed with its figure and cause in
-`signoff/pending`. Run P18 (`runs/top_p18.rst`) is a clean rebuild of both
-levels at commit c4c8f4f with the fixes for P17's causes: setup at global
-route went from -99.9 ps (P17) to -27.3 ps, and the ECO's own view leaves
--39.1 ps on five `node_valid` paths. The top of P18 was not judged by
-`signoff`: its ECO routing stopped twice on DRT-1231 at scan-enable pins,
-and the retry in the same session ended with 27,509 router violations, so
-P18 gave no routed top (`runs/top_p18.rst`, section 6). The throughput goal stays open after three attempts (15.9928
-tests per cycle, `runs/throughput.rst`). One RTL change was made after the
-freeze at commit 6f7ed99: a `keep` attribute that stops synthesis from merging
-the sixteen tile reset flops (specification, section 15.1). Both levels are
-about twice their planned cell counts (`runs/tile_size.rst`).
+`signoff` run (`SIGNOFF PASS rtu_tile`: run T7, and again in the rebuilds P18
+and P19), and its release run passes on its own bench. The top
+(`girasol_rtu`) was last judged by `signoff` in run P17 (`runs/top_p15.rst`):
+open on setup (-105.3 ps at SS), port hold (-4.8 ps at FF) and 4 slew pins,
+each listed with its figure and cause in `signoff/pending`. The rebuilds
+since have not given a routed top for sign-off to judge: the ECO's routing
+stopped on DRT-1231 in P18 (`runs/top_p18.rst`), and in P19, with that
+stop removed, its routing did not converge (`runs/top_p19.rst`). The
+throughput goal stays open after three attempts (15.9928 tests per cycle,
+`runs/throughput.rst`). One RTL change was made after the freeze at commit
+6f7ed99: a `keep` attribute that stops synthesis from merging the sixteen
+tile reset flops (specification, section 15.1). Both levels are about twice
+their planned cell counts (`runs/tile_size.rst`).
 
 The table below gives each target of the specification against the latest
 measured figure, with its run. The runs were recorded at commits 7bedf74
 (T7), 83f7613 (P13) and e04e844 (P14); P17 was built by the flow of commit
-9dcf183, and P18 by that of c4c8f4f. Timing is at SS (0.63 V, 100 C) with 5%
+9dcf183, P18 by that of c4c8f4f, and P19's tile by that of 7a8fd9c. Timing is at SS (0.63 V, 100 C) with 5%
 OCV derates and 27 ps setup uncertainty, and hold is the worst of SS and FF.
 Power and IR-drop figures are estimates, because the stack SRAM has a
 typical-only model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18 |
-| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18 |
+| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19 |
+| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19 |
 | Compute clock at SS, top | 909 ps, WNS >= 0 | -105.3 ps, 63 endpoints (`tile_rst[15]` into the tiles' reset pins and other long control nets); P13: -9.5 ps | P17, P13 |
 | Hold, top | >= 0 | -4.8 ps at FF, 24 `ray_data` inputs; P13: -27.6 ps | P17, P13 |
 | Slew, capacitance, top | no pin over | 4 slew pins at SS (worst 337.5 ps), none at TT or FF, no capacitance pin; P13: 2,659 and 7 | P17, P13 |
