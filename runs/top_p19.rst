@@ -146,8 +146,8 @@ passes went down slowly:
 
 .. code-block:: text
 
-   iteration   0       1       2       3       4
-   violations  39,630  12,793  10,515  9,001   8,851
+   iteration   0       1       2       3       4       5
+   violations  39,630  12,793  10,515  9,001   8,851   8,782
 
 P19's own detailed routing went 33,762, 6,751, 5,135, 284, 20 and reached 0
 at its ninth pass. Most of the ECO's are shorts and end-of-line keep-outs on
@@ -157,3 +157,71 @@ finished with congestion: the ECO bounds it to 5 congestion iterations with
 ``-allow_congestion``, since run P13's sat in its maze loop for an hour, so
 the router starts from guides that overflow where the ECO's 2,477 hold
 buffers went.
+
+Where the ECO's routing cannot converge was read on the saved database
+(``5_4_eco_preroute.odb``), counting core cells in 40 um bins:
+
+.. code-block:: text
+
+   hold cells (repair_timing's hold* and the ECO's eco_hold_*): 6,599 in 28 bins
+   x 0-40 um, y 160-200 um:  2,323 hold cells among 3,827 cells
+   x 0-40 um, y 120-160 um:  1,880 hold cells among 3,111 cells
+   x 0-40 um, y 200-240 um:    307 hold cells among   481 cells
+   next densest bins (spine, x 240-400 um): 196 to 290 each
+
+   x 0-40 um, y 120-240 um: 3,991 hold*, 519 eco_hold_*, 470 input buffers,
+   469 west input registers (west_children 349, west_frame 120),
+   312 centre registers (centre_planes 192, centre_origin 96, centre_exp 24)
+
+So 4,510 of the 6,599 hold cells stand in the 40 um strip at the west edge,
+beside the node port's pins, with the west input registers that capture
+``node_data``. 2,830 of them were already there after the tree stage
+(``4_cts.odb``: 3,849 hold buffers, 2,830 within 40 um of the west edge;
+the same counts in ``5_1_grt.odb`` and ``5_3_fillcell.odb``). Read on the
+tree-stage database, one of those paths:
+
+.. code-block:: text
+
+   node_data[328] -> u_node_input/west_children[200]/D, hold, after 6 BUFx2
+   FF: budget reference (quadrants[3].u_gather/lead_delay[4]) clock 496.6 ps,
+       capture clock 571.2 ps, data 566.6 ps, hold slack -17.3 ps
+   SS: reference 731.5 ps, capture 834.7 ps (column 0: trunk 517.6 ps,
+       chain of 6 BUFx4 to 683.1 ps, 4 tree levels to 834.7 ps)
+
+The west input registers are not late against the other registers: at the
+tree stage every register of the top arrives between about 805 and 860 ps
+at SS on placement estimates, and the 469 west input registers at 833.7 to
+857.7 ps (mean 844.4 ps; column 0's other 315 registers 845.3 ps). The gap
+comes from the budgets' reference: the minimum input delay is 0 ps from
+the reference register's clock pin (``at_mean_arrival`` of sign-off's SDC
+procedures), and a hold check takes that launch clock early (0.95) and the
+capture clock late (1.05), with no common-path credit for a launch from a
+port. With about 800 ps of clock latency that is about 80 ps, and the west
+input registers stand at the pins, so their input paths have no wire to
+cover it; the input hold is then met by up to seven BUFx2 each, 10 ps
+apiece at FF. The same derates cost the input setup budgets about 105 ps
+(``runs/top_p18.rst``, section 6.1). The method is sign-off's and stays. The ECO's 1,831 and 646 hold cells went
+mostly into the same strip. This crowd, not the scan-enable pins, is the
+likeliest cause of the routing's slow passes; the router's own marker file
+is written only at its end and was not read.
+
+4 Open items and what was not run
+=================================
+
+* The top's ECO routing was still in its passes when this record was
+  written (8,782 violations after its sixth pass); the top's final database, its
+  hand-off views, its sign-off run and the own checks on it were not made.
+* The input hold at the west pins: about 85 ps at FF for each of some 480
+  inputs, met by BUFx2 chains at the pins (2,830 after the tree stage). The
+  next steps to weigh: clock the west input registers early within the
+  port window (on the tree-stage database their 472 registers keep +186.1 ps
+  of input setup with the hold buffers in place, and +425.2 ps on the paths
+  they launch; the paths they launch read -1.4 ps of hold, on a scan input),
+  give them their own clock leaves balanced to that target at the tree
+  stage, as the closure plan asks, and place them far enough from the pins
+  that the hold cells do not crowd one 40 um strip.
+* ``node_valid``: the candidate in section 2 (move ``cooldown[1:0]`` with
+  copies of their cone, keep ``ready``, ``closed`` and ``read_valid``) was
+  not run past placement estimates.
+* The cause of the ECO's larger hold repair against P18 (776 endpoints and
+  2,477 cells against 276 and 934) was not separated from the tree stage's.
