@@ -936,7 +936,7 @@ routing left 1,285 router violations, so its figures come from sign-off's
 slack, clocks and electrical checks alone and are provisional. Run P17's top
 was judged by sign-off's slack check (setup -105.3 ps, hold -4.8 ps,
 ``runs/top_p15.rst``). The ECO routing of runs P18 and P19 did not reach a
-clean routed top (``runs/top_p18.rst``, ``runs/top_p19.rst``), so the top's
+routed top without violations (``runs/top_p18.rst``, ``runs/top_p19.rst``), so the top's
 figures below are not newer than P17; the tile's were measured again in P18
 and P19 with the same result.
 
