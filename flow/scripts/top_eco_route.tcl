@@ -85,6 +85,20 @@ if {$::env(ECO_ROUTE_STEP) eq "route"} {
   close $handle
   if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
     write_db $results/5_4_eco_routed.odb
+    # the router's count at its end, from its marker file
+    set drc_index [lsearch -exact $route_args -output_drc]
+    if {$drc_index >= 0 && [file exists [lindex $route_args [expr {$drc_index + 1}]]]} {
+      set handle [open [lindex $route_args [expr {$drc_index + 1}]]]
+      set markers [regexp -all {violation type:} [read $handle]]
+      close $handle
+      if {$markers > 0} {
+        utl::warn FLW 936 "top eco route: the routing ended with $markers router violations"
+      } else {
+        utl::info FLW 936 "top eco route: the routing ended with no router violation"
+      }
+    } else {
+      utl::warn FLW 936 "top eco route: no marker file from the router; its count is unknown"
+    }
     exit
   }
   if {$message ne "DRT-1231"} {
