@@ -41,8 +41,8 @@ setup +15.5 ps, hold +4.6 ps, 17.25 mW at TT on the tile bench's
 
 Synthesis to placement took six minutes (21:02 to 21:08), the tree stage 15
 minutes, global routing 31 minutes with no overflow (16 extra iterations, as
-in P18), and detailed routing 67 minutes on 12 threads, from 19,029
-violations at half of the first pass to 0.
+in P18), and detailed routing 67 minutes on 12 threads, from 33,762
+violations after its first pass to 0 at its ninth.
 
 The tree stage moved ``node_valid``'s cone (13 gates) and the two registers
 that only it feeds (``u_node_input/u_ready/ready`` and ``closed``) to the
