@@ -146,8 +146,8 @@ passes went down slowly:
 
 .. code-block:: text
 
-   iteration   0       1       2       3       4       5
-   violations  39,630  12,793  10,515  9,001   8,851   8,782
+   iteration   0       1       2       3       4       5       6       7
+   violations  39,630  12,793  10,515  9,001   8,851   8,782   8,774   8,763
 
 P19's own detailed routing went 33,762, 6,751, 5,135, 284, 20 and reached 0
 at its ninth pass. Most of the ECO's are shorts and end-of-line keep-outs on
@@ -208,8 +208,8 @@ is written only at its end and was not read.
 4 Open items and what was not run
 =================================
 
-* The top's ECO routing was still in its passes when this record was
-  written (8,782 violations after its sixth pass); the top's final database, its
+* The top's ECO routing no longer converged (8,851 to 8,763 over its fifth
+  to eighth passes) and was stopped at 01:05, so the top's final database, its
   hand-off views, its sign-off run and the own checks on it were not made.
 * The input hold at the west pins: about 85 ps at FF for each of some 480
   inputs, met by BUFx2 chains at the pins (2,830 after the tree stage). The

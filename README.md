@@ -22,8 +22,8 @@ open on setup (-105.3 ps at SS), port hold (-4.8 ps at FF) and 4 slew pins,
 each listed with its figure and cause in `signoff/pending`. The rebuilds
 since have not given a routed top for sign-off to judge: the ECO's routing
 stopped on DRT-1231 in P18 (`runs/top_p18.rst`), and in P19, with that
-stop removed, its routing had not converged after six passes (8,782
-violations), with 4,510 hold cells crowded at the west pins
+stop removed, its routing stalled at 8,763 violations after eight passes,
+with 4,510 hold cells crowded at the west pins
 (`runs/top_p19.rst`). The
 throughput goal stays open after three attempts (15.9928 tests per cycle,
 `runs/throughput.rst`). One RTL change was made after the freeze at commit
