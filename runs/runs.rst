@@ -49,6 +49,7 @@ P18   girasol_rtu     5_4_eco      -7.8       n/a          +5.0      0          
 P19   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p19.rst
 P19   girasol_rtu     5_1_grt      -159.1     -1,411       -80.1     0          n/a          n/a              top_p19.rst
 P19   girasol_rtu     5_4_eco      -124.6     -340         +5.0      GRT-0115   8,763 (ECO)  n/a              top_p19.rst
+P20   girasol_rtu     4_cts        -3.8       -12          +4.9      n/a        n/a          n/a              top_p19.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -75,4 +76,6 @@ sign-off's whole run, its top carries a first version of moving the
 the ECO's own view before routing; its incremental global routing ended
 with congestion (GRT-0115, no count given), and its routing, in sessions of
 its own, stood at 8,763 violations after eight passes and was stopped
-there (``runs/top_p19.rst``).
+there (``runs/top_p19.rst``). P20 is a probe of the top alone, through its
+tree stage and global route at commit 4cac45a, recorded in
+``runs/top_p19.rst``, section 4.

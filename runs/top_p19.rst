@@ -205,7 +205,22 @@ mostly into the same strip. This crowd, not the scan-enable pins, is the
 likeliest cause of the routing's slow passes; the router's own marker file
 is written only at its end and was not read.
 
-4 Open items and what was not run
+4 Probe P20: the tree stage without the move
+============================================
+
+To tell the west strip's hold cells from the ``node_valid`` move, a clean
+checkout of commit 4cac45a (the move taken out, so P18's tree stage) was
+built from an empty folder by ``make -j3 top-grt`` on the same machine.
+Its tree stage ended at setup -3.83 ps (TNS -11.89 ps) and hold +4.85 ps,
+P18's figures (-3.8 ps and +4.9 ps), after its repair found 995 hold
+endpoints and inserted 4,865 hold buffers. Its tree-stage database holds
+4,580 hold buffers, 3,555 of them within 40 um of the west edge (P19:
+3,849 and 2,830). So the crowd at the west pins comes with the flow as it
+is, not with the move, and P18's ECO, which also stalled in its routing
+(``runs/top_p18.rst``, section 6.3), started from the same kind of tree
+stage. P18's record gives no count of its hold buffers.
+
+5 Open items and what was not run
 =================================
 
 * The top's ECO routing no longer converged (8,851 to 8,763 over its fifth
