@@ -50,6 +50,7 @@ P19   rtu_tile        6_final      +15.5      0            +4.6      0          
 P19   girasol_rtu     5_1_grt      -159.1     -1,411       -80.1     0          n/a          n/a              top_p19.rst
 P19   girasol_rtu     5_4_eco      -124.6     -340         +5.0      GRT-0115   8,763 (ECO)  n/a              top_p19.rst
 P20   girasol_rtu     4_cts        -3.8       -12          +4.9      n/a        n/a          n/a              top_p19.rst
+P20   girasol_rtu     5_1_grt      -27.3      -77          -55.2     0          n/a          n/a              top_p19.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 

@@ -220,6 +220,13 @@ is, not with the move, and P18's ECO, which also stalled in its routing
 (``runs/top_p18.rst``, section 6.3), started from the same kind of tree
 stage. P18's record gives no count of its hold buffers.
 
+Its global routing (no overflow) and the hook's setup repair then gave
+P18's figures to the tenth of a picosecond: setup -61.8 ps (TNS -427.1 ps)
+and hold -55.2 ps before the repair, -27.3 ps (TNS -76.5 ps) after it. The
+flow of 4cac45a to global route thus repeats P18 on this machine; the
+whole make (tile to its tree stage, the top to global route) took 62
+minutes.
+
 5 Open items and what was not run
 =================================
 
