@@ -301,8 +301,33 @@ foreach clock_pin [dict values [dict get [port_register_clock_pins] input]] {
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $port_hold_margin}] $input_pins
 utl::info FLW 990 "top_cts_post: $port_hold_margin ps more hold margin at [llength $input_pins] registers fed by south input ports"
 
+# Hold is repaired with the kit's delay cells. The flow bars every *xp* cell
+# (DONT_USE_CELLS), so the hold repair of runs P19 and P20 strung BUFx2 cells,
+# about 9 ps each at FF: P20's tree stage put 4,580 of them in, 3,555 of them
+# in the 40 um strip at the west pins, and P19's ECO routing stalled there at
+# 8,763 router violations. The west input budgets need about 80 ps at FF
+# each (the reference register launched early and the capture clocked late
+# under the 5% derates). HB4xp67 gives about 28 ps at FF for 1.4 times
+# BUFx2's area, the best delay for its area of the buffers, so the repair,
+# which picks its hold cell by that measure, needs about a third as many.
+# The delay cells are freed for the hold repair alone; setup repair and every
+# later stage keep the flow's list.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {[llength $hold_cells] == 0} {
+  utl::error FLW 906 "top_cts_post: no HB delay cells in the libraries"
+}
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
+set hold_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    dict incr hold_masters [[$inst getMaster] getName]
+  }
+}
+utl::info FLW 907 "top_cts_post: hold cells by master: $hold_masters"
 
 detailed_placement
 check_placement -verbose

@@ -69,6 +69,20 @@ proc level_eco_repair {} {
   utl::info FLW 996 [format "top eco: after the chains, setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   port_capture_delays
+  # The flow's hold repair, next, takes the kit's delay cells, as the tree
+  # stage's does (top_cts_post.tcl); level_eco_after_hold bars them again
+  # before the setup repair.
+  unset_dont_use [eco_hold_cells]
+}
+
+# HB1xp67 to HB4xp67 (LVT): about 9, 14, 21 and 28 ps at FF and 16, 26, 38
+# and 51 ps at SS, each driving a cell of its own kind.
+proc eco_hold_cells {} {
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  if {[llength $cells] < 4} {
+    utl::error FLW 913 "top eco: [llength $cells] HB delay cells in the libraries, where each corner has four"
+  }
+  return $cells
 }
 
 # Port-input captures given a later clock
@@ -143,8 +157,11 @@ set ::clock_delay_serial 0
 # The flow's hold repair has left port-input endpoints behind (RSZ-0064) in
 # an earlier run, though their setup slack was ample. Each endpoint still
 # within HOLD_SLACK_MARGIN of a hold miss, and each endpoint of a path from
-# an input port within ECO_PORT_HOLD_MARGIN, gets one BUFx2 in front of its
-# pin a round, for as long as its setup slack stays above 60 ps. On the
+# an input port within ECO_PORT_HOLD_MARGIN, gets one cell in front of its
+# pin a round: the smallest delay cell whose FF delay covers what it lacks
+# (HB4xp67 where none does), for as long as its setup slack stays 44 ps above
+# that cell's SS delay (with BUFx2 alone, as up to run P20, a setup slack of
+# 60 ps). Up to run P20 each round's cell was a BUFx2 (9 ps at FF). On the
 # previous run's database this cleared 296 port-input misses (worst
 # -53.2 ps) in five rounds with 613 buffers, counted without their new wires.
 # The ECO times the nets it adds without wires, and sign-off extracts with
@@ -161,8 +178,10 @@ proc level_eco_after_hold {} {
     foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 2000 -endpoint_path_count 1] {
       lappend misses [get_property $path endpoint]
     }
+    set port_ends [dict create]
     foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) -group_path_count 2000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
+      dict set port_ends [get_full_name $pin] 1
       if {[lsearch -exact $misses $pin] < 0} {
         lappend misses $pin
       }
@@ -170,12 +189,31 @@ proc level_eco_after_hold {} {
     set added 0
     foreach pin $misses {
       set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup eq "INF" || $setup < 60.0} {
+      set hold  [get_property $pin slack_min]
+      if {$setup eq "" || $setup eq "INF" || $hold eq "" || $hold eq "INF"} {
+        continue
+      }
+      set target $::env(HOLD_SLACK_MARGIN)
+      if {[dict exists $port_ends [get_full_name $pin]]} {
+        set target [expr {max($target, $::env(ECO_PORT_HOLD_MARGIN))}]
+      }
+      set lack [expr {$target - $hold}]
+      set choice {}
+      foreach {cell ff ss} {HB1xp67_ASAP7_75t_L 9 16 HB2xp67_ASAP7_75t_L 14 26 HB3xp67_ASAP7_75t_L 21 38
+                            HB4xp67_ASAP7_75t_L 28 51} {
+        set choice [list $cell $ss]
+        if {$ff >= $lack} {
+          break
+        }
+      }
+      lassign $choice cell ss
+      if {$setup < $ss + 44.0} {
         continue
       }
       incr ::hold_serial
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -buffer_name "eco_hold_$::hold_serial" -net_name "eco_hold_net_$::hold_serial"
+      dict incr ::eco_hold_masters $cell
       incr added
     }
     utl::info FLW 997 [format "top eco: hold round %d, %d misses, %d buffers, hold now %.1f ps" \
@@ -185,9 +223,11 @@ proc level_eco_after_hold {} {
       break
     }
   }
-  utl::info FLW 998 "top eco: $inserted hold buffers in front of endpoints"
+  utl::info FLW 998 "top eco: $inserted hold cells in front of endpoints ($::eco_hold_masters)"
+  set_dont_use [eco_hold_cells]
 }
 set ::hold_serial 0
+set ::eco_hold_masters [dict create]
 
 # ----------------------------------------------------------------------------
 # Detailed routing of the ECO
