@@ -244,9 +244,17 @@ set ::eco_hold_masters [dict create]
 # and then stayed at 27,509 violations from its 6th to its 64th iteration,
 # each iteration ending in no time, and P14's third try ended the same way
 # at 1,285. So:
-# * before routing the wires of every net on a scan-enable pin are
-#   destroyed (P18: 265 nets, 10,058 pins), and the router finds their
-#   access afresh along their global routes;
+# * before routing the wires of every signal and clock net are destroyed,
+#   and the router routes the whole top again along the global routes that
+#   the database keeps (the incremental global routing's for the nets the
+#   ECO touched, the first global routing's for the rest). Up to run P21
+#   only the nets on scan-enable pins lost their wires (P18: 265 nets,
+#   10,058 pins). P19's routing then stalled at 8,763 violations, and
+#   P21's, with a third of P19's ECO cells, went from 21,564 to 1,843 in
+#   two passes and then stopped in its third on DRT-1231 at a scan input
+#   that no change had touched (u_scheduler/ring_pointers[245]/SI), after
+#   45 minutes; each such stop starts the routing over. The top's own
+#   detailed routing reaches 0 from the same guides (P21: 90 minutes);
 # * this session saves the database (5_4_eco_preroute.odb) and ends instead
 #   of routing; the make rule then runs top_eco_route.tcl, whose routing
 #   tries each run in a session of their own from that database, so that a
@@ -260,25 +268,25 @@ foreach stale {5_4_eco_preroute.odb 5_4_eco_routed.odb 5_4_eco_route_nets.txt} {
 if {![info exists ::env(ECO_ROUTE_STEP)]} {
 proc ::detailed_route {args} {
   set block [ord::get_db_block]
-  set se_nets [dict create]
-  set se_pins 0
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    incr se_pins
-    set net [$iterm getNet]
-    if {[$net isSpecial] || [dict exists $se_nets [$net getName]]} {
-      continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
     }
-    dict set se_nets [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  utl::info FLW 908 "top eco: wires of [dict size $se_nets] scan-enable nets ($se_pins pins) destroyed before routing"
+  if {$unguided > 0} {
+    utl::error FLW 932 "top eco: $unguided nets without a global route; the ECO's routing needs one for every net"
+  }
+  utl::info FLW 908 "top eco: wires of $destroyed signal and clock nets destroyed before routing"
   set handle [open $::env(RESULTS_DIR)/5_4_eco_route_args.txt w]
   puts $handle $args
   close $handle
