@@ -51,6 +51,9 @@ P19   girasol_rtu     5_1_grt      -159.1     -1,411       -80.1     0          
 P19   girasol_rtu     5_4_eco      -124.6     -340         +5.0      GRT-0115   8,763 (ECO)  n/a              top_p19.rst
 P20   girasol_rtu     4_cts        -3.8       -12          +4.9      n/a        n/a          n/a              top_p19.rst
 P20   girasol_rtu     5_1_grt      -27.3      -77          -55.2     0          n/a          n/a              top_p19.rst
+P21   girasol_rtu     4_cts        -3.8       -12          +4.7      n/a        n/a          n/a              top_p21.rst
+P21   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          n/a          n/a              top_p21.rst
+P21   girasol_rtu     5_4_eco      +0.3       0            +5.0      0          0 (router)   n/a              top_p21.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -79,4 +82,8 @@ with congestion (GRT-0115, no count given), and its routing, in sessions of
 its own, stood at 8,763 violations after eight passes and was stopped
 there (``runs/top_p19.rst``). P20 is a probe of the top alone, through its
 tree stage and global route at commit 4cac45a, recorded in
-``runs/top_p19.rst``, section 4.
+``runs/top_p19.rst``, section 4. P21 restarts the top at its tree stage on P20's
+placement, with P19's routed tile, by the flow of commit 501954e (the
+kit's delay cells for hold repair); its ECO row is the ECO's own view
+before routing, with the router's count after the whole top was routed
+again (``runs/top_p21.rst``).

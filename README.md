@@ -24,7 +24,9 @@ since have not given a routed top for sign-off to judge: the ECO's routing
 stopped on DRT-1231 in P18 (`runs/top_p18.rst`), and in P19, with that
 stop removed, its routing stalled at 8,763 violations after eight passes,
 with 4,510 hold cells crowded at the west pins
-(`runs/top_p19.rst`). The
+(`runs/top_p19.rst`). Run P21 (`runs/top_p21.rst`) repairs hold with the
+kit's delay cells, which cut the hold cells to a third (1,504 at the tree
+stage, 707 in the ECO), and routes the whole top again after the ECO. The
 throughput goal stays open after three attempts (15.9928 tests per cycle,
 `runs/throughput.rst`). One RTL change was made after the freeze at commit
 6f7ed99: a `keep` attribute that stops synthesis from merging the sixteen
