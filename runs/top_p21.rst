@@ -175,3 +175,70 @@ detailed routing had:
 The fill session then wrote ``5_route.odb``; the router reported no
 violation (FLW-0936). This is the first routed top without router
 violations since P17.
+
+6 Sign-off timing
+=================
+
+The final stage and GDS took seven minutes (07:34 to 07:41). Then
+``signoff run signoff/girasol_rtu.toml --only slack,clocks,electrical -j 8``
+(its own ``--out``) judged the final database; this is no sign-off run,
+and the other checks (drc, lvs, routing, power, ir and the rest) were not
+run on P21.
+
+.. code-block:: text
+
+   OPEN  slack       32 of 36 items passed
+     setup/func/SS         -58.3 ps, ray_data[206] -> u_ray_loader/load_ray[206]; 21 of 38,516 endpoints, -423.3 ps in all
+     output_setup/func/SS   -5.2 ps, u_node_input/u_ready/ready -> node_ready; 1 of 218
+     hold/func/FF           -3.5 ps, ray_data[201] -> u_ray_loader/load_ray[201]; 1 of 38,423 (shift mode alike)
+   OPEN  electrical  1 of 13 items passed
+     slew SS: 11 pins (worst 477.5 ps, quadrants[0].u_gather/_795_/A2; at most 320 ps)
+     slew TT: 3 pins (worst 378.7 ps, wire17079/A); slew FF: 1 pin (367.5 ps, wire17079/A)
+     capacitance, every corner: 1 pin, quadrants[0].u_gather/wire19089/Y, 24.3 fF (at most 23.04 fF)
+
+Against P17, the last top that sign-off judged (setup -105.3 ps on 63
+endpoints, hold -4.8 ps on 24, 4 slew pins at SS), setup and hold are
+better and the west inputs no longer miss; the slew and capacitance pins
+are more.
+
+The five worst setup misses in the report are south inputs (``ray_data[206]``,
+``[165]``, ``[169]``, ``[222]`` and ``[176]``, -58.3 to -30.5 ps); the other 16
+were not listed. On the worst,
+``ray_data[206]`` reaches ``load_ray[206]`` through two HB4xp67 cells of the
+tree stage's hold repair (``hold19200`` and ``hold18864``), 114.8 and
+83.5 ps at SS, 198 of the path's 298 ps: the first takes the port's wire,
+which crosses the south tiles (24.5 fF, 64 ps of slew), and a delay cell's
+delay grows with its input slew far more than a BUFx2's. The tree stage
+gives these registers 30 ps more hold margin (``top_cts_post.tcl``,
+FLW-0990) and its repair checks setup on placement estimates, so it took
+two cells where one would have served. The one hold miss, on
+``ray_data[201]``, has no hold cell at all (its input buffer alone). The
+ECO's last hold round left 3 endpoints without a cell because their setup
+slack was below the cell's SS delay and 44 ps; which endpoints they were
+was not read, and the ECO timed them on the first routing's wires. The
+output miss is ``ready``, whose clock the ECO delayed by two cells to meet
+``node_valid`` (launch slack 7.8 ps on the ECO's view).
+
+7 Open items and next steps
+===========================
+
+* P21 is a probe on P20's placement and P19's tile, with the ECO's wires
+  destroyed by a one-off session; it is not the clean rebuild that the
+  closure plan asks for. At the flow of commit 3684f62 a clean
+  ``make signoff`` would take the top through two whole detailed routings
+  (90 and 76 minutes here), about six hours in all.
+* South inputs: the tree stage's HB4xp67 cells on the ``ray_data`` paths
+  cost up to 58 ps of setup at SS. Next: keep the delay cells off the
+  south inputs at the tree stage (their extra 30 ps of hold margin, or the
+  repair's choice of cell for them), or size them to the measured miss as
+  the ECO's own round does, and read the south inputs' setup and hold
+  together, since their window is the narrowest of the ports.
+* Slew and capacitance: 11 pins at SS, on the gather inputs of quadrant 0
+  and on ``wire17079``; not yet traced.
+* ``ready`` into ``node_ready`` (-5.2 ps): the clock delay that mends
+  ``node_valid`` into ``ready`` takes the output's margin; the ECO's bound
+  on launch slack (10 ps above the next cell's delay) was met on its own
+  view and missed after routing.
+* Not run on P21: the clocks check's result is given below if it ended in
+  this run; drc, lvs, routing, antenna, power, ir, flat timing, the hand-off
+  views and the own checks.

@@ -10,17 +10,19 @@ control, the 256x64 stack SRAM and the leaf, update, ray, result and register
 ports. The design is ASAP7 SystemVerilog, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top (run P17): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p17_route.png)
+![Routed top (run P21): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p21_route.png)
 
 ## Status
 
 The design is not signed off. The tile (`rtu_tile`) passes its whole
 `signoff` run (`SIGNOFF PASS rtu_tile`: run T7, and again in the rebuilds P18
 and P19), and its release run passes on its own bench. The top
-(`girasol_rtu`) was last judged by `signoff` in run P17 (`runs/top_p15.rst`):
-open on setup (-105.3 ps at SS), port hold (-4.8 ps at FF) and 4 slew pins,
-each listed with its figure and cause in `signoff/pending`. The rebuilds
-since have not given a routed top for sign-off to judge: the ECO's routing
+(`girasol_rtu`) was last judged in run P21 (`runs/top_p21.rst`), by
+`signoff --only slack,clocks,electrical` on a probe built on an earlier
+run's placement: open on setup (-58.3 ps at SS, worst on south inputs), port hold
+(-3.5 ps at FF, one input) and 11 slew pins, each listed with its figure and
+cause in `signoff/pending`. P17 (`runs/top_p15.rst`) had read -105.3 ps,
+-4.8 ps and 4 slew pins. Between them, no rebuild gave a routed top: the ECO's routing
 stopped on DRT-1231 in P18 (`runs/top_p18.rst`), and in P19, with that
 stop removed, its routing stalled at 8,763 violations after eight passes,
 with 4,510 hold cells crowded at the west pins
@@ -36,7 +38,9 @@ their planned cell counts (`runs/tile_size.rst`).
 The table below gives each target of the specification against the latest
 measured figure, with its run. The runs were recorded at commits 7bedf74
 (T7), 83f7613 (P13) and e04e844 (P14); P17 was built by the flow of commit
-9dcf183, P18 by that of c4c8f4f, and P19's tile by that of 7a8fd9c. Timing is at SS (0.63 V, 100 C) with 5%
+9dcf183, P18 by that of c4c8f4f, P19's tile by that of 7a8fd9c, and P21's top by that of
+3684f62 (its ECO routing prepared by a one-off session equal to that
+commit's step; `runs/top_p21.rst`). Timing is at SS (0.63 V, 100 C) with 5%
 OCV derates and 27 ps setup uncertainty, and hold is the worst of SS and FF.
 Power and IR-drop figures are estimates, because the stack SRAM has a
 typical-only model.
@@ -45,9 +49,9 @@ typical-only model.
 | --- | --- | --- | --- |
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19 |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19 |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | -105.3 ps, 63 endpoints (`tile_rst[15]` into the tiles' reset pins and other long control nets); P13: -9.5 ps | P17, P13 |
-| Hold, top | >= 0 | -4.8 ps at FF, 24 `ray_data` inputs; P13: -27.6 ps | P17, P13 |
-| Slew, capacitance, top | no pin over | 4 slew pins at SS (worst 337.5 ps), none at TT or FF, no capacitance pin; P13: 2,659 and 7 | P17, P13 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | -58.3 ps, 21 endpoints, the worst on south inputs through the tree stage's delay cells, output -5.2 ps at `node_ready`; P17: -105.3 ps | P21, P17 |
+| Hold, top | >= 0 | -3.5 ps at FF, 1 `ray_data` input; P17: -4.8 ps on 24 | P21, P17 |
+| Slew, capacitance, top | no pin over | 11 slew pins at SS (worst 477.5 ps), 3 at TT, 1 at FF, 1 capacitance pin (24.3 fF); P17: 4 slew pins | P21, P17 |
 | Clock-pin slew | <= 60 ps at TT | 57.1 ps (`signoff` clocks pass) | P17 |
 | Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top 32.3 ps at SS (over the 30 ps plan), 26.5 ps at FF, within sign-off's 45.45 ps (0 of 960 over) | T7, P17 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
