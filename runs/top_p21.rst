@@ -207,17 +207,25 @@ were not listed. On the worst,
 ``ray_data[206]`` reaches ``load_ray[206]`` through two HB4xp67 cells of the
 tree stage's hold repair (``hold19200`` and ``hold18864``), 114.8 and
 83.5 ps at SS, 198 of the path's 298 ps: the first takes the port's wire,
-which crosses the south tiles (24.5 fF, 64 ps of slew), and a delay cell's
-delay grows with its input slew far more than a BUFx2's. The tree stage
-gives these registers 30 ps more hold margin (``top_cts_post.tcl``,
-FLW-0990) and its repair checks setup on placement estimates, so it took
-two cells where one would have served. The one hold miss, on
+which crosses the south tiles (24.5 fF, 64 ps of slew, against the 20 ps
+of the table in section 1, where HB4xp67 read 50.7 ps at SS). The tree
+stage gives these registers 30 ps more hold margin (``top_cts_post.tcl``,
+FLW-0990), and its repair checks setup on placement estimates; how much of
+the two cells' delay the routed top needs for hold was not measured. The
+one hold miss, on
 ``ray_data[201]``, has no hold cell at all (its input buffer alone). The
 ECO's last hold round left 3 endpoints without a cell because their setup
 slack was below the cell's SS delay and 44 ps; which endpoints they were
 was not read, and the ECO timed them on the first routing's wires. The
 output miss is ``ready``, whose clock the ECO delayed by two cells to meet
 ``node_valid`` (launch slack 7.8 ps on the ECO's view).
+
+The clocks check ended after the slack and electrical checks (856 s) and
+passed, 16 of 16 items: the port registers within 38.5 ps of their mean
+(at most 45.45 ps; P17: 32.3 ps), clock-pin slew 59.8 ps at TT (at most
+60 ps; P17: 57.1 ps), latency 695.2 ps at SS and 64 ps of skew. The run's
+verdict line: ``SIGNOFF PARTIAL girasol_rtu (not signed off): 1 passed;
+open: slack, electrical``.
 
 7 Open items and next steps
 ===========================
@@ -239,6 +247,6 @@ output miss is ``ready``, whose clock the ECO delayed by two cells to meet
   ``node_valid`` into ``ready`` takes the output's margin; the ECO's bound
   on launch slack (10 ps above the next cell's delay) was met on its own
   view and missed after routing.
-* Not run on P21: the clocks check's result is given below if it ended in
-  this run; drc, lvs, routing, antenna, power, ir, flat timing, the hand-off
-  views and the own checks.
+* Not run on P21: drc, lvs, routing, antenna, power, ir and the other
+  checks of a whole sign-off run, flat timing, the hand-off views and the
+  own checks.

@@ -52,8 +52,8 @@ typical-only model.
 | Compute clock at SS, top | 909 ps, WNS >= 0 | -58.3 ps, 21 endpoints, the worst on south inputs through the tree stage's delay cells, output -5.2 ps at `node_ready`; P17: -105.3 ps | P21, P17 |
 | Hold, top | >= 0 | -3.5 ps at FF, 1 `ray_data` input; P17: -4.8 ps on 24 | P21, P17 |
 | Slew, capacitance, top | no pin over | 11 slew pins at SS (worst 477.5 ps), 3 at TT, 1 at FF, 1 capacitance pin (24.3 fF); P17: 4 slew pins | P21, P17 |
-| Clock-pin slew | <= 60 ps at TT | 57.1 ps (`signoff` clocks pass) | P17 |
-| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top 32.3 ps at SS (over the 30 ps plan), 26.5 ps at FF, within sign-off's 45.45 ps (0 of 960 over) | T7, P17 |
+| Clock-pin slew | <= 60 ps at TT | 59.8 ps (`signoff` clocks pass); P17: 57.1 ps | P21, P17 |
+| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top 38.5 ps (over the 30 ps plan), within sign-off's 45.45 ps (`signoff` clocks pass); P17: 32.3 ps | T7, P21, P17 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
 | Global-route overflow | 0 | tile 0, top 0 | T7, P17, P18 |
 | DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: lvs passes (P17), drc passes with stock-block rules only (P13) | T7, P17, P13 |
