@@ -54,6 +54,7 @@ P20   girasol_rtu     5_1_grt      -27.3      -77          -55.2     0          
 P21   girasol_rtu     4_cts        -3.8       -12          +4.7      n/a        n/a          n/a              top_p21.rst
 P21   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          n/a          n/a              top_p21.rst
 P21   girasol_rtu     5_4_eco      +0.3       0            +5.0      0          0 (router)   n/a              top_p21.rst
+P21   girasol_rtu     6_final      -58.3      -423         -3.5      0          0 (router)   n/a              top_p21.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -86,4 +87,5 @@ tree stage and global route at commit 4cac45a, recorded in
 placement, with P19's routed tile, by the flow of commit 501954e (the
 kit's delay cells for hold repair); its ECO row is the ECO's own view
 before routing, with the router's count after the whole top was routed
-again (``runs/top_p21.rst``).
+again; its final row is sign-off's slack check (both modes, every
+corner, ``--only slack,clocks,electrical``; ``runs/top_p21.rst``).
