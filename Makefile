@@ -69,6 +69,7 @@ $(eval $(call content_stamp,tile_cts,constraints/rtu_tile/func.sdc flow/rtu_tile
 $(eval $(call content_stamp,fill,flow/finish.mk))
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl))
 $(eval $(call content_stamp,top_eco,flow/scripts/eco.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_clock_tune.tcl flow/girasol_rtu/eco.mk))
+$(eval $(call content_stamp,top_fix,flow/scripts/top_fix.tcl flow/scripts/top_eco_route.tcl flow/girasol_rtu/eco.mk))
 $(eval $(call content_stamp,tile_views,flow/scripts/write_views.tcl))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/girasol_rtu/config.mk))
 $(eval $(call content_stamp,top_floorplan,$(TOP_FLOORPLAN_IN)))
@@ -219,11 +220,19 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" do-5_3_fillcell
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/top_eco.md5 $(BUILD)/rtu_tile/abstract.match
+$(TOP_RESULTS)/5_4_eco_done.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/top_eco.md5 $(BUILD)/rtu_tile/abstract.match
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	  ECO_ROUTE_OUT=5_4_eco_done.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+
+# The fix on the final routing's extraction (top_fix.tcl), and the routing
+# of what it changed.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_done.odb $(STAMPS)/top_fix.md5
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fix.tcl RUN_LOG_NAME_STEM=5_5_fix run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_ROUTE_PREFIX=5_5_fix RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_fix_route run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5

@@ -6,3 +6,9 @@ export ECO_LEVEL_TCL = $(FLOW_SCRIPTS)/top_eco.tcl
 # Hold margin of the ECO's buffers in front of port-input endpoints, in ps
 # (top_eco.tcl, level_eco_after_hold).
 export ECO_PORT_HOLD_MARGIN = 15
+
+# Fix on the final routing's extraction (top_fix.tcl): setup and hold
+# margins in ps at SS and FF. Sign-off extracts the same way, so the margins
+# cover only the rerouted nets of the fix itself.
+export FIX_SETUP_MARGIN = 3
+export FIX_HOLD_MARGIN  = 3

@@ -259,7 +259,7 @@ set ::eco_hold_masters [dict create]
 #   of routing; the make rule then runs top_eco_route.tcl, whose routing
 #   tries each run in a session of their own from that database, so that a
 #   stop on DRT-1231 leaves nothing behind, and whose last session puts the
-#   fill back and writes 5_route.odb. Ending here also frees this session's
+#   fill back and writes 5_4_eco_done.odb (top_fix.tcl then writes 5_route.odb). Ending here also frees this session's
 #   memory (the routed top with its parasitics) before the router takes its
 #   own (22 GB on the top).
 foreach stale {5_4_eco_preroute.odb 5_4_eco_routed.odb 5_4_eco_route_nets.txt} {

@@ -17,18 +17,29 @@
 #           global-route estimates (FLW-0994) needs the global routes in
 #           memory and is not made here; the final stage and sign-off read
 #           the routed timing.
+# ECO_ROUTE_PREFIX names the files of the session that saved the database
+# (5_4_eco, the default, or 5_5_fix from top_fix.tcl), and ECO_ROUTE_OUT the
+# database that the fill session writes (5_route.odb by default).
 set results $::env(RESULTS_DIR)
-set nets_file $results/5_4_eco_route_nets.txt
+set prefix 5_4_eco
+if {[info exists ::env(ECO_ROUTE_PREFIX)]} {
+  set prefix $::env(ECO_ROUTE_PREFIX)
+}
+set out 5_route.odb
+if {[info exists ::env(ECO_ROUTE_OUT)]} {
+  set out $::env(ECO_ROUTE_OUT)
+}
+set nets_file $results/${prefix}_route_nets.txt
 
 if {![info exists ::env(ECO_ROUTE_STEP)]} {
-  if {![file exists $results/5_4_eco_preroute.odb]} {
-    if {[file exists $results/5_route.odb]} {
-      utl::info FLW 979 "top eco route: the ECO repaired nothing and wrote 5_route.odb itself"
+  if {![file exists $results/${prefix}_preroute.odb]} {
+    if {[file exists $results/$out]} {
+      utl::info FLW 979 "top eco route: the ECO repaired nothing and wrote $out itself"
       exit
     }
-    utl::error FLW 980 "top eco route: no 5_4_eco_preroute.odb from the ECO's repair session"
+    utl::error FLW 980 "top eco route: no ${prefix}_preroute.odb from the ECO's repair session"
   }
-  file delete -force $results/5_route.odb $results/5_4_eco_routed.odb
+  file delete -force $results/$out $results/${prefix}_routed.odb
   set routed 0
   for {set try 1} {$try <= 8} {incr try} {
     set ::env(ECO_ROUTE_STEP) route
@@ -41,7 +52,7 @@ if {![info exists ::env(ECO_ROUTE_STEP)]} {
     if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3} {
       utl::error FLW 910 "top eco route: try $try ended with an error other than DRT-1231 ($code)"
     }
-    utl::warn FLW 969 "top eco route: try $try stopped on DRT-1231; the next try starts from 5_4_eco_preroute.odb"
+    utl::warn FLW 969 "top eco route: try $try stopped on DRT-1231; the next try starts from ${prefix}_preroute.odb"
   }
   if {!$routed} {
     utl::error FLW 959 "top eco route: detailed routing still stopped on DRT-1231 after 8 tries"
@@ -50,15 +61,15 @@ if {![info exists ::env(ECO_ROUTE_STEP)]} {
   if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr} message]} {
     utl::error FLW 999 "top eco route: the fill session failed ($message)"
   }
-  if {![file exists $results/5_route.odb]} {
-    utl::error FLW 905 "top eco route: the fill session wrote no 5_route.odb"
+  if {![file exists $results/$out]} {
+    utl::error FLW 905 "top eco route: the fill session wrote no $out"
   }
   exit
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::env(ECO_ROUTE_STEP) eq "route"} {
-  load_design 5_4_eco_preroute.odb 5_4_eco_empty.sdc
+  load_design ${prefix}_preroute.odb ${prefix}_empty.sdc
   set block [ord::get_db_block]
   set handle [open $nets_file]
   set listed [split [string trim [read $handle]] "\n"]
@@ -79,12 +90,12 @@ if {$::env(ECO_ROUTE_STEP) eq "route"} {
     }
   }
   utl::info FLW 927 "top eco route: try $::env(ECO_ROUTE_TRY), wires of $destroyed listed nets destroyed"
-  set log $results/5_4_eco_route_try$::env(ECO_ROUTE_TRY).log
-  set handle [open $results/5_4_eco_route_args.txt]
+  set log $results/${prefix}_route_try$::env(ECO_ROUTE_TRY).log
+  set handle [open $results/${prefix}_route_args.txt]
   set route_args [string trim [read $handle]]
   close $handle
   if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
-    write_db $results/5_4_eco_routed.odb
+    write_db $results/${prefix}_routed.odb
     # the router's count at its end, from its marker file
     set drc_index [lsearch -exact $route_args -output_drc]
     if {$drc_index >= 0 && [file exists [lindex $route_args [expr {$drc_index + 1}]]]} {
@@ -132,9 +143,9 @@ if {$::env(ECO_ROUTE_STEP) eq "route"} {
 if {$::env(ECO_ROUTE_STEP) ne "fill"} {
   utl::error FLW 930 "top eco route: unknown ECO_ROUTE_STEP $::env(ECO_ROUTE_STEP)"
 }
-load_design 5_4_eco_routed.odb 5_4_eco_empty.sdc
+load_design ${prefix}_routed.odb ${prefix}_empty.sdc
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 utl::info FLW 934 "top eco route: fill placed; the routed timing is read by the final stage and sign-off"
-orfs_write_db $results/5_route.odb
+orfs_write_db $results/$out

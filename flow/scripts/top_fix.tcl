@@ -1,0 +1,331 @@
+# ============================================================================
+# top_fix.tcl : girasol_rtu timing and slew fix on the routed ECO database
+# ============================================================================
+
+# Runs after the ECO's routing (top_eco_route.tcl, which writes
+# 5_4_eco_done.odb). The ECO repairs on the first routing's extraction and
+# the top is then routed again whole, so what the final wires leave is fixed
+# here, on their own extraction. In run P21 sign-off found, after that
+# routing, setup -58.3 ps on 21 south inputs, each through two HB4xp67 hold
+# cells of the tree stage (114.8 and 83.5 ps at SS on ray_data[206]), hold
+# -3.5 ps on one south input, -5.2 ps at node_ready and 11 slew pins.
+# Without FIX_STEP this is the driver:
+#   extract : a session of its own extracts 5_4_eco_done.odb to SPEF with
+#             the via resistances that sign-off's extraction sets, and
+#             writes no database (extraction drops the router's patches
+#             from the database in memory);
+#   repair  : this session reads the database with that SPEF at both
+#             corners and the level's SDC, then
+#             1. downsizes hold cells (HB2xp67 to HB4xp67) on paths that
+#                miss setup, one step at a time, while the hold slack at
+#                their endpoints stays at FIX_HOLD_MARGIN or more;
+#             2. repairs slew and capacitance (repair_design);
+#             3. puts the smallest delay cell that covers each hold miss in
+#                front of its endpoint, where setup allows;
+#             4. repairs setup (repair_timing, delay cells barred);
+#             legalizes the new and resized cells alone, destroys the wires
+#             of their nets and of their neighbours' signal nets, routes
+#             those globally, and saves 5_5_fix_preroute.odb. With nothing
+#             to fix it writes 5_route.odb itself.
+# The make rule then routes it with top_eco_route.tcl (ECO_ROUTE_PREFIX =
+# 5_5_fix), whose fill session writes 5_route.odb.
+set results $::env(RESULTS_DIR)
+set spef $results/5_5_fix.spef
+if {![info exists ::env(FIX_STEP)]} {
+  set ::env(FIX_STEP) extract
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  set ::env(FIX_STEP) repair
+}
+foreach stale {5_5_fix_preroute.odb 5_5_fix_routed.odb 5_5_fix_route_nets.txt 5_route.odb} {
+  if {$::env(FIX_STEP) ne "extract"} {
+    file delete -force $results/$stale
+  }
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+close [open $results/5_5_fix_empty.sdc w]
+load_design 5_4_eco_done.odb 5_5_fix_empty.sdc
+set block [ord::get_db_block]
+
+if {$::env(FIX_STEP) eq "extract"} {
+  # the extraction rules' via resistances, in ohms a cut, as sign-off's
+  # extraction sets them (the technology LEF gives none)
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      utl::error FLW 870 "top fix: no layer $layer in the technology"
+    }
+    $tech_layer setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+if {$::env(FIX_STEP) ne "repair"} {
+  utl::error FLW 871 "top fix: unknown FIX_STEP $::env(FIX_STEP)"
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+set hold_margin  $::env(FIX_HOLD_MARGIN)
+set setup_margin $::env(FIX_SETUP_MARGIN)
+
+proc fix_worst {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+proc fix_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+set slew_before [fix_slew_misses]
+utl::info FLW 872 [format "top fix: before, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" \
+  [fix_worst max] [fix_worst min] $slew_before]
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set ::fix_nets {}
+
+# 1. Hold cells on setup misses
+# HB master names in order of delay; a cell steps down one master at a time.
+set hb_order {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc fix_hold_cells_on {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -of $pin]
+    set master [get_property $cell ref_name]
+    if {[string match HB*xp67_ASAP7_75t_L $master] && [lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+# the worst hold slack of the paths through a cell's output
+proc fix_min_hold {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of $cell -filter "direction == output"] {
+    foreach path [find_timing_paths -through $pin -path_delay min] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set hb_cells [get_lib_cells [lmap name $hb_order {string cat */ $name}]]
+if {[llength $hb_cells] < 4} {
+  utl::error FLW 882 "top fix: [llength $hb_cells] HB delay cells in the libraries, where each corner has four"
+}
+unset_dont_use $hb_cells
+set downsized 0
+set step_count 0
+set misses {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+  lappend misses [get_property $path endpoint]
+}
+foreach pin $misses {
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path eq ""} {
+    continue
+  }
+  # the slowest first: HB4xp67 before HB3xp67
+  set cells [lsort -command {apply {{a b} {
+    string compare [get_property $b ref_name] [get_property $a ref_name]}}} [fix_hold_cells_on $path]]
+  foreach cell $cells {
+    while {[get_property $pin slack_max] < $setup_margin} {
+      set master [get_property $cell ref_name]
+      set index [lsearch -exact $hb_order $master]
+      if {$index <= 0} {
+        break
+      }
+      set smaller [lindex $hb_order [expr {$index - 1}]]
+      replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
+      if {[fix_min_hold $cell] < $hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      incr step_count
+    }
+    if {[get_property $pin slack_max] >= $setup_margin} {
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr downsized
+  }
+}
+utl::info FLW 873 [format "top fix: %d setup misses, %d hold cells downsized in %d steps, setup %.1f ps, hold %.1f ps" \
+  [llength $misses] $downsized $step_count [fix_worst max] [fix_worst min]]
+
+set_dont_use $hb_cells
+remove_fillers
+global_route -start_incremental
+
+# 2. Slew and capacitance on the routed wires
+if {[fix_slew_misses] > 0} {
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+    utl::warn FLW 874 "top fix: slew repair stopped ($message)"
+  }
+  utl::info FLW 875 "top fix: slew and capacitance misses $slew_before before repair, [fix_slew_misses] after"
+}
+
+# 3. Hold: one delay cell a round in front of each endpoint under the
+# margin, the smallest whose FF delay covers what it lacks (HB1xp67 to
+# HB4xp67 at about 9, 14, 21 and 28 ps at FF, 16, 26, 38 and 51 ps at SS),
+# while the endpoint's setup slack stays 20 ps above that cell's SS delay.
+set inserted 0
+set ::fix_serial 0
+unset_dont_use $hb_cells
+for {set round 1} {$round <= 4} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  set added 0
+  foreach pin $ends {
+    set setup [get_property $pin slack_max]
+    set hold  [get_property $pin slack_min]
+    if {$setup eq "" || $setup eq "INF" || $hold eq "" || $hold eq "INF" || [get_property $pin is_port]} {
+      continue
+    }
+    set lack [expr {$hold_margin - $hold}]
+    foreach {cell ff ss} {HB1xp67_ASAP7_75t_L 9 16 HB2xp67_ASAP7_75t_L 14 26 HB3xp67_ASAP7_75t_L 21 38
+                          HB4xp67_ASAP7_75t_L 28 51} {
+      if {$ff >= $lack} {
+        break
+      }
+    }
+    if {$setup < $ss + 20.0} {
+      continue
+    }
+    incr ::fix_serial
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name "fix_hold_$::fix_serial" -net_name "fix_hold_net_$::fix_serial"
+    incr added
+  }
+  utl::info FLW 876 [format "top fix: hold round %d, %d misses, %d cells, hold now %.1f ps" \
+    $round [llength $ends] $added [fix_worst min]]
+  incr inserted $added
+  if {$added == 0} {
+    break
+  }
+}
+set_dont_use $hb_cells
+
+# 4. Setup, with the delay cells barred again
+if {[fix_worst max] < $setup_margin} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose} message]} {
+    utl::warn FLW 877 "top fix: setup repair stopped ($message)"
+  }
+}
+utl::info FLW 878 [format "top fix: after repair, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses (new nets without wires)" \
+  [fix_worst max] [fix_worst min] [fix_slew_misses]]
+
+# Legalize the new and resized cells alone.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+if {[llength $touched] == 0} {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  utl::info FLW 879 "top fix: nothing to change"
+  orfs_write_db $results/5_route.odb
+  exit
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets of the changed cells, and the signal nets of every cell within 1 um
+# in its row or the rows above and below, whose pin access is found anew
+# (as in eco.tcl).
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $micron)}]
+set bin_width [expr {round(10.0 * $micron)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    dict lappend bins "$bin,[$box yMin]" $inst
+  }
+}
+set beside {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  set left  [expr {[$box xMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+    for {set bin [expr {$left / $bin_width}]} {$bin <= $right / $bin_width} {incr bin} {
+      if {![dict exists $bins "$bin,$y"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bin,$y"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+          dict set beside [$other getName] $other
+        }
+      }
+    }
+  }
+}
+foreach other [dict values $beside] {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+utl::info FLW 880 "top fix: [llength $touched] cells changed ($downsized hold cells downsized, $inserted delay cells added), [dict size $beside] beside them, [dict size $nets] nets to route"
+
+set handle [open $results/5_5_fix_route_args.txt w]
+puts $handle "-output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -droute_end_iter 64 -verbose 1"
+close $handle
+close [open $results/5_5_fix_route_nets.txt w]
+write_db $results/5_5_fix_preroute.odb
+utl::info FLW 881 "top fix: database saved for routing (5_5_fix_preroute.odb)"
