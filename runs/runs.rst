@@ -55,6 +55,7 @@ P21   girasol_rtu     4_cts        -3.8       -12          +4.7      n/a        
 P21   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          n/a          n/a              top_p21.rst
 P21   girasol_rtu     5_4_eco      +0.3       0            +5.0      0          0 (router)   n/a              top_p21.rst
 P21   girasol_rtu     6_final      -58.3      -423         -3.5      0          0 (router)   n/a              top_p21.rst
+P22   girasol_rtu     6_final      -105.2     -117         +3.1      0          0 (router)   n/a              top_p22.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 

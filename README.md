@@ -49,9 +49,9 @@ typical-only model.
 | --- | --- | --- | --- |
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19 |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19 |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | -58.3 ps, 21 endpoints, the worst on south inputs through the tree stage's delay cells, output -5.2 ps at `node_ready`; P17: -105.3 ps | P21, P17 |
-| Hold, top | >= 0 | -3.5 ps at FF, 1 `ray_data` input; P17: -4.8 ps on 24 | P21, P17 |
-| Slew, capacitance, top | no pin over | 11 slew pins at SS (worst 477.5 ps), 3 at TT, 1 at FF, 1 capacitance pin (24.3 fF); P17: 4 slew pins | P21, P17 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | P22 (P21 with the fix stage): -105.2 ps on 2 south inputs, through a delay cell of the fix stage; P21: -58.3 ps on 21, output -5.2 ps at `node_ready` | P22, P21 |
+| Hold, top | >= 0 | P22: +3.1 ps; P21: -3.5 ps at FF, 1 `ray_data` input | P22, P21 |
+| Slew, capacitance, top | no pin over | P22: 8 slew pins at SS (worst 357.1 ps), 1 at TT, no capacitance pin; P21: 11 slew pins at SS, 1 capacitance pin | P22, P21 |
 | Clock-pin slew | <= 60 ps at TT | 59.8 ps (`signoff` clocks pass); P17: 57.1 ps | P21, P17 |
 | Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top 38.5 ps (over the 30 ps plan), within sign-off's 45.45 ps (`signoff` clocks pass); P17: 32.3 ps | T7, P21, P17 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
