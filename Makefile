@@ -34,7 +34,7 @@ TOP_SCRIPTS = flow/scripts/top_geometry.tcl
 # The detailed router's result depends on its thread count, so each level's
 # routing and ECO run at a fixed count whatever NUM_CORES is.
 TILE_ROUTE_CORES := 8
-TOP_ROUTE_CORES  := 12
+TOP_ROUTE_CORES  := 14
 
 # ----------------------------------------------------------------------------
 # Content stamps
