@@ -227,12 +227,23 @@ $(TOP_RESULTS)/5_4_eco_done.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(STAMPS)/top_e
 	  ECO_ROUTE_OUT=5_4_eco_done.odb RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
 
 # The fix on the final routing's extraction (top_fix.tcl), and the routing
-# of what it changed.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_done.odb $(STAMPS)/top_fix.md5
+# of what it changed, in two rounds: the second judges the first one's cells
+# on their own routed wires.
+$(TOP_RESULTS)/5_5_fix_done.odb: $(TOP_RESULTS)/5_4_eco_done.odb $(STAMPS)/top_fix.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  FIX_PREFIX=5_5_fix FIX_IN=5_4_eco_done.odb FIX_OUT=5_5_fix_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fix.tcl RUN_LOG_NAME_STEM=5_5_fix run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  ECO_ROUTE_PREFIX=5_5_fix RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_fix_route run
+	  ECO_ROUTE_PREFIX=5_5_fix ECO_ROUTE_OUT=5_5_fix_done.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_fix_route run
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_fix_done.odb
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  FIX_PREFIX=5_6_fix FIX_IN=5_5_fix_done.odb FIX_OUT=5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fix.tcl RUN_LOG_NAME_STEM=5_6_fix run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_ROUTE_PREFIX=5_6_fix ECO_ROUTE_OUT=5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_6_fix_route run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
@@ -265,9 +276,10 @@ include flow/handoff.mk
 handoff: $(HANDOFF_DIR)/manifest.csv
 
 # Each level is judged once it is built: under make -j3 the tile's sign-off
-# runs while the top is still routed, and the top's runs beside the own
-# checks. Every step runs and writes its exit status, and the target fails if
-# any of them failed. SIGNOFF_FLAGS passes --record or --release.
+# runs while the top is still routed, and the top's runs beside the hand-off
+# views and the own checks (it reads the level's results, not the views).
+# Every step runs and writes its exit status, and the target fails if any of
+# them failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS      ?=
 TILE_SIGNOFF_CORES ?= 4
 VERDICTS            = $(BUILD)/verdicts
@@ -277,7 +289,7 @@ signoff-tile: $(TILE_RESULTS)/6_final.gds
 	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/rtu_tile
 	@$(SIGNOFF) run signoff/rtu_tile.toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/rtu_tile
 
-signoff-top: handoff
+signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_RESULTS)/rtu_tile_typical.lib
 	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/girasol_rtu
 	@$(SIGNOFF) run signoff/girasol_rtu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/girasol_rtu
 

@@ -9,42 +9,62 @@
 # routing, setup -58.3 ps on 21 south inputs, each through two HB4xp67 hold
 # cells of the tree stage (114.8 and 83.5 ps at SS on ray_data[206]), hold
 # -3.5 ps on one south input, -5.2 ps at node_ready and 11 slew pins.
+# The make rule runs it in two rounds, each followed by the routing of what
+# it changed (top_eco_route.tcl): FIX_PREFIX names a round's files (5_5_fix,
+# then 5_6_fix), FIX_IN the routed database it starts from (5_4_eco_done.odb,
+# then 5_5_fix_done.odb) and FIX_OUT the database that the round ends in.
+# The second round judges the first one's cells on their own routed wires:
+# in run P22 a delay cell that the first round timed at 51 ps on a net
+# without wires took 105.1 ps routed, behind a slow port wire.
 # Without FIX_STEP this is the driver:
-#   extract : a session of its own extracts 5_4_eco_done.odb to SPEF with
-#             the via resistances that sign-off's extraction sets, and
-#             writes no database (extraction drops the router's patches
-#             from the database in memory);
+#   extract : a session of its own extracts FIX_IN to SPEF with the via
+#             resistances that sign-off's extraction sets, and writes no
+#             database (extraction drops the router's patches from the
+#             database in memory);
 #   repair  : this session reads the database with that SPEF at both
 #             corners and the level's SDC, then
 #             1. downsizes hold cells (HB2xp67 to HB4xp67) on paths that
 #                miss setup, one step at a time, while the hold slack at
 #                their endpoints stays at FIX_HOLD_MARGIN or more;
-#             2. repairs slew and capacitance (repair_design);
+#             2. repairs slew and capacitance (repair_design), with the
+#                nets of the input ports held: a buffer at a port wire's far
+#                end leaves the wire's own slew as it was (P22: 357.1 ps at
+#                such a buffer's input);
 #             3. puts the smallest delay cell that covers each hold miss in
-#                front of its endpoint, where setup allows;
+#                front of its endpoint, and steps it down to a smaller one
+#                where the endpoint's setup slack, timed through the new cell
+#                with its real input slew, falls under 20 ps;
 #             4. repairs setup (repair_timing, delay cells barred);
 #             legalizes the new and resized cells alone, destroys the wires
 #             of their nets and of their neighbours' signal nets, routes
-#             those globally, and saves 5_5_fix_preroute.odb. With nothing
-#             to fix it writes 5_route.odb itself.
+#             those globally, and saves ${FIX_PREFIX}_preroute.odb. With
+#             nothing to fix it writes FIX_OUT itself.
 # The make rule then routes it with top_eco_route.tcl (ECO_ROUTE_PREFIX =
-# 5_5_fix), whose fill session writes 5_route.odb.
+# FIX_PREFIX), whose fill session writes FIX_OUT.
 set results $::env(RESULTS_DIR)
-set spef $results/5_5_fix.spef
+set prefix 5_5_fix
+set fix_in 5_4_eco_done.odb
+set fix_out 5_route.odb
+foreach {name var} {FIX_PREFIX prefix FIX_IN fix_in FIX_OUT fix_out} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $var $::env($name)
+  }
+}
+set spef $results/$prefix.spef
 if {![info exists ::env(FIX_STEP)]} {
   set ::env(FIX_STEP) extract
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
   set ::env(FIX_STEP) repair
 }
-foreach stale {5_5_fix_preroute.odb 5_5_fix_routed.odb 5_5_fix_route_nets.txt 5_route.odb} {
+foreach stale [list ${prefix}_preroute.odb ${prefix}_routed.odb ${prefix}_route_nets.txt $fix_out] {
   if {$::env(FIX_STEP) ne "extract"} {
     file delete -force $results/$stale
   }
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-close [open $results/5_5_fix_empty.sdc w]
-load_design 5_4_eco_done.odb 5_5_fix_empty.sdc
+close [open $results/${prefix}_empty.sdc w]
+load_design $fix_in ${prefix}_empty.sdc
 set block [ord::get_db_block]
 
 if {$::env(FIX_STEP) eq "extract"} {
@@ -173,19 +193,41 @@ set_dont_use $hb_cells
 remove_fillers
 global_route -start_incremental
 
-# 2. Slew and capacitance on the routed wires
+# 2. Slew and capacitance on the routed wires, the input ports' nets held
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    lappend port_nets [get_nets [$net getName]]
+  }
+}
+if {[llength $port_nets] == 0} {
+  utl::error FLW 883 "top fix: no input-port net found to hold"
+}
 if {[fix_slew_misses] > 0} {
+  set_dont_touch $port_nets
   if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
     utl::warn FLW 874 "top fix: slew repair stopped ($message)"
   }
-  utl::info FLW 875 "top fix: slew and capacitance misses $slew_before before repair, [fix_slew_misses] after"
+  unset_dont_touch $port_nets
+  utl::info FLW 875 "top fix: slew and capacitance misses $slew_before before repair, [fix_slew_misses] after ([llength $port_nets] input-port nets held)"
 }
 
 # 3. Hold: one delay cell a round in front of each endpoint under the
 # margin, the smallest whose FF delay covers what it lacks (HB1xp67 to
 # HB4xp67 at about 9, 14, 21 and 28 ps at FF, 16, 26, 38 and 51 ps at SS),
 # while the endpoint's setup slack stays 20 ps above that cell's SS delay.
+# A cell that leaves its endpoint's setup under 20 ps, timed through it,
+# steps down, and its endpoint is left alone in later rounds.
+proc fix_setup_at {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} {
+    utl::error FLW 888 "top fix: no setup slack at [get_full_name $pin] after its delay cell"
+  }
+  return $slack
+}
 set inserted 0
+set given_up {}
 set ::fix_serial 0
 unset_dont_use $hb_cells
 for {set round 1} {$round <= 4} {incr round} {
@@ -194,10 +236,12 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend ends [get_property $path endpoint]
   }
   set added 0
+  set stepped 0
   foreach pin $ends {
     set setup [get_property $pin slack_max]
     set hold  [get_property $pin slack_min]
-    if {$setup eq "" || $setup eq "INF" || $hold eq "" || $hold eq "INF" || [get_property $pin is_port]} {
+    if {$setup eq "" || $setup eq "INF" || $hold eq "" || $hold eq "INF" || [get_property $pin is_port]
+        || [dict exists $given_up [get_full_name $pin]]} {
       continue
     }
     set lack [expr {$hold_margin - $hold}]
@@ -211,12 +255,34 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     incr ::fix_serial
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -buffer_name "fix_hold_$::fix_serial" -net_name "fix_hold_net_$::fix_serial"
+    # the names given are base names, to which insert_buffer adds a number
+    set new [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name "${prefix}_hold_$::fix_serial" -net_name "${prefix}_hold_net_$::fix_serial"]
+    if {[catch {$new getName} name] && [catch {get_full_name $new} name]} {
+      utl::error FLW 887 "top fix: insert_buffer returned no instance in front of [get_full_name $pin]"
+    }
+    # the endpoint timed again through the new cell, with the slew at its
+    # input (its own nets have no wires yet); under 20 ps of setup the cell
+    # steps down to a smaller delay cell, down to HB1xp67. (remove_buffers
+    # on such a cell left the timing graph broken: the next setup repair
+    # crashed in a probe on the first routed top.)
+    set after [fix_setup_at $pin]
+    set master $cell
+    while {$after < 20.0 && [set index [lsearch -exact $hb_order $master]] > 0} {
+      set master [lindex $hb_order [expr {$index - 1}]]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      set after [fix_setup_at $pin]
+    }
+    if {$master ne $cell} {
+      utl::info FLW 885 [format "top fix: %s in front of %s stepped down to %s, setup %.1f ps through it" \
+        $cell [get_full_name $pin] $master $after]
+      dict set given_up [get_full_name $pin] 1
+      incr stepped
+    }
     incr added
   }
-  utl::info FLW 876 [format "top fix: hold round %d, %d misses, %d cells, hold now %.1f ps" \
-    $round [llength $ends] $added [fix_worst min]]
+  utl::info FLW 876 [format "top fix: hold round %d, %d misses, %d cells (%d stepped down for setup), hold now %.1f ps" \
+    $round [llength $ends] $added $stepped [fix_worst min]]
   incr inserted $added
   if {$added == 0} {
     break
@@ -249,8 +315,8 @@ if {[llength $touched] == 0} {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   global_connect
-  utl::info FLW 879 "top fix: nothing to change"
-  orfs_write_db $results/5_route.odb
+  utl::info FLW 879 "top fix: nothing to change; $fix_out written"
+  orfs_write_db $results/$fix_out
   exit
 }
 detailed_placement
@@ -323,9 +389,9 @@ foreach net [dict values $nets] {
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 utl::info FLW 880 "top fix: [llength $touched] cells changed ($downsized hold cells downsized, $inserted delay cells added), [dict size $beside] beside them, [dict size $nets] nets to route"
 
-set handle [open $results/5_5_fix_route_args.txt w]
-puts $handle "-output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -droute_end_iter 64 -verbose 1"
+set handle [open $results/${prefix}_route_args.txt w]
+puts $handle "-output_drc $::env(REPORTS_DIR)/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1"
 close $handle
-close [open $results/5_5_fix_route_nets.txt w]
-write_db $results/5_5_fix_preroute.odb
-utl::info FLW 881 "top fix: database saved for routing (5_5_fix_preroute.odb)"
+close [open $results/${prefix}_route_nets.txt w]
+write_db $results/${prefix}_preroute.odb
+utl::info FLW 881 "top fix: database saved for routing (${prefix}_preroute.odb)"
