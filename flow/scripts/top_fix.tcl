@@ -255,9 +255,11 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     incr ::fix_serial
-    # the names given are base names, to which insert_buffer adds a number
+    # the names given are base names, to which insert_buffer adds a number;
+    # they start with a letter, since write_verilog escapes no name and a
+    # net named 5_5_fix_... stopped every netlist reader in run P23
     set new [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -buffer_name "${prefix}_hold_$::fix_serial" -net_name "${prefix}_hold_net_$::fix_serial"]
+      -buffer_name "fix_hold_${prefix}_$::fix_serial" -net_name "fix_hold_net_${prefix}_$::fix_serial"]
     if {[catch {$new getName} name] && [catch {get_full_name $new} name]} {
       utl::error FLW 887 "top fix: insert_buffer returned no instance in front of [get_full_name $pin]"
     }
