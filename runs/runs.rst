@@ -56,6 +56,10 @@ P21   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          
 P21   girasol_rtu     5_4_eco      +0.3       0            +5.0      0          0 (router)   n/a              top_p21.rst
 P21   girasol_rtu     6_final      -58.3      -423         -3.5      0          0 (router)   n/a              top_p21.rst
 P22   girasol_rtu     6_final      -105.2     -117         +3.1      0          0 (router)   n/a              top_p22.rst
+P23   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p23.rst
+P23   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          n/a          n/a              top_p23.rst
+P23   girasol_rtu     5_5_fix      +1.8       0            +3.3      0          0 (router)   n/a              top_p23.rst
+P23   girasol_rtu     6_final      +4.5       0            +3.2      0          0 (router)   n/a              top_p23.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -89,4 +93,10 @@ placement, with P19's routed tile, by the flow of commit 501954e (the
 kit's delay cells for hold repair); its ECO row is the ECO's own view
 before routing, with the router's count after the whole top was routed
 again; its final row is sign-off's slack check (both modes, every
-corner, ``--only slack,clocks,electrical``; ``runs/top_p21.rst``).
+corner, ``--only slack,clocks,electrical``; ``runs/top_p21.rst``). P23 rebuilds both levels from an
+empty build folder on a new machine by ``make -j3 signoff`` at commit
+0e43e74 (its stages up to the top's ECO routing made at b532e33, whose
+difference touches none of their inputs); its tile row is sign-off's whole
+run, its 5_5_fix row the fix stage's extraction of its first round's
+routing, and its final row sign-off's slack check (both modes, every
+corner) from sign-off's whole run (``runs/top_p23.rst``).

@@ -10,52 +10,56 @@ control, the 256x64 stack SRAM and the leaf, update, ray, result and register
 ports. The design is ASAP7 SystemVerilog, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top (run P21): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p21_route.png)
+![Routed top (run P23): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p23_route.png)
 
 ## Status
 
-The design is not signed off. The tile (`rtu_tile`) passes its whole
-`signoff` run (`SIGNOFF PASS rtu_tile`: run T7, and again in the rebuilds P18
-and P19), and its release run passes on its own bench. The top
-(`girasol_rtu`) was last judged in run P21 (`runs/top_p21.rst`), by
-`signoff --only slack,clocks,electrical` on a probe built on an earlier
-run's placement: open on setup (-58.3 ps at SS, worst on south inputs), port hold
-(-3.5 ps at FF, one input) and 11 slew pins, each listed with its figure and
-cause in `signoff/pending`. P17 (`runs/top_p15.rst`) had read -105.3 ps,
--4.8 ps and 4 slew pins. Between them, no rebuild gave a routed top: the ECO's routing
-stopped on DRT-1231 in P18 (`runs/top_p18.rst`), and in P19, with that
-stop removed, its routing stalled at 8,763 violations after eight passes,
-with 4,510 hold cells crowded at the west pins
-(`runs/top_p19.rst`). Run P21 (`runs/top_p21.rst`) repairs hold with the
-kit's delay cells, which cut the hold cells to a third (1,504 at the tree
-stage, 707 in the ECO), and routes the whole top again after the ECO. The
-throughput goal stays open after three attempts (15.9928 tests per cycle,
-`runs/throughput.rst`). One RTL change was made after the freeze at commit
-6f7ed99: a `keep` attribute that stops synthesis from merging the sixteen
-tile reset flops (specification, section 15.1). Both levels are about twice
-their planned cell counts (`runs/tile_size.rst`).
+The design is not signed off. Run P23 (`runs/top_p23.rst`) rebuilt both
+levels from an empty build folder by `make -j3 signoff SIGNOFF_FLAGS=--record`
+at commit 0e43e74 (its stages up to the top's ECO routing made at b532e33,
+whose difference touches no input of theirs):
 
-The table below gives each target of the specification against the latest
-measured figure, with its run. The runs were recorded at commits 7bedf74
-(T7), 83f7613 (P13) and e04e844 (P14); P17 was built by the flow of commit
-9dcf183, P18 by that of c4c8f4f, P19's tile by that of 7a8fd9c, and P21's top by that of
-3684f62 (its ECO routing prepared by a one-off session equal to that
-commit's step; `runs/top_p21.rst`). Timing is at SS (0.63 V, 100 C) with 5%
-OCV derates and 27 ps setup uncertainty, and hold is the worst of SS and FF.
-Power and IR-drop figures are estimates, because the stack SRAM has a
-typical-only model.
+- `rtu_tile`: SIGNOFF PASS (27 checks).
+- `girasol_rtu`: SIGNOFF FAIL. Setup and hold pass in both modes at every
+  corner for the first time (+4.5 ps at SS, hold +3.2 ps at FF). The whole
+  run's slack check failed only on its pending row, under which nothing
+  failed any more; with that row removed, `signoff --only slack` passes
+  (36 of 36 items).
+  Open: electrical (9 slew pins over 320 ps at SS, worst 405.0 ps at the
+  far end of the `ray_data[200]` port wire, 2 at TT, 1 at FF, no capacitance
+  pin; causes in `runs/top_p23.rst`) and the
+  throughput goal (15.9928 tests per cycle after three attempts,
+  `runs/throughput.rst`).
+- Own checks on P23: timing models, four-state reset, Vt mix and register
+  file pass; the scan, idle-power and flat-timing checks could not read the
+  top's netlist, where the fix stage had named nets `5_5_fix_hold_net_N`,
+  which is no Verilog identifier. Commit a835d03 renames them; the fix stage
+  and what follows it are to be run again.
+
+One RTL change was made after the freeze at commit 6f7ed99: a `keep`
+attribute that stops synthesis from merging the sixteen tile reset flops
+(specification, section 15.1). Both levels are about twice their planned
+cell counts (`runs/tile_size.rst`).
+
+The table gives each target of the specification against the latest
+measured figure, with its run. P23's figures come from commit 0e43e74;
+older runs were recorded at 7bedf74 (T7), 83f7613 (P13), e04e844 (P14) and
+9dcf183 (P17). Timing is at SS (0.63 V, 100 C) with 5% OCV derates and
+27 ps setup uncertainty, and hold is the worst of SS and FF. Power and
+IR-drop figures are estimates, because the stack SRAM has a typical-only
+model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19 |
-| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19 |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | P22 (P21 with the fix stage): -105.2 ps on 2 south inputs, through a delay cell of the fix stage; P21: -58.3 ps on 21, output -5.2 ps at `node_ready` | P22, P21 |
-| Hold, top | >= 0 | P22: +3.1 ps; P21: -3.5 ps at FF, 1 `ray_data` input | P22, P21 |
-| Slew, capacitance, top | no pin over | P22: 8 slew pins at SS (worst 357.1 ps), 1 at TT, no capacitance pin; P21: 11 slew pins at SS, 1 capacitance pin | P22, P21 |
-| Clock-pin slew | <= 60 ps at TT | 59.8 ps (`signoff` clocks pass); P17: 57.1 ps | P21, P17 |
-| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top 38.5 ps (over the 30 ps plan), within sign-off's 45.45 ps (`signoff` clocks pass); P17: 32.3 ps | T7, P21, P17 |
+| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19, P23 |
+| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19, P23 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | +4.5 ps (`signoff`, both modes, every corner); P22: -105.2 ps, P21: -58.3 ps | P23 |
+| Hold, top | >= 0 | +3.2 ps at FF (`signoff`); P21: -3.5 ps | P23 |
+| Slew, capacitance, top | no pin over | 9 slew pins at SS (worst 405.0 ps, `ray_data[200]` port wire), 2 at TT, 1 at FF, no capacitance pin | P23 |
+| Clock-pin slew | <= 60 ps at TT | `signoff` clocks pass; 59.8 ps at P21 | P23, P21 |
+| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top within sign-off's 45.45 ps (`signoff` clocks pass); P21: 38.5 ps, over the 30 ps plan | T7, P23, P21 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
-| Global-route overflow | 0 | tile 0, top 0 | T7, P17, P18 |
+| Global-route overflow | 0 | tile 0, top 0 | T7, P23 |
 | DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: lvs passes (P17), drc passes with stock-block rules only (P13) | T7, P17, P13 |
 | Static IR drop | <= 3% (1% tile, 2% top) | tile 0.11%, top passes `signoff` ir (P17; 1.51% on P13) | T7, P17 |
 | Outline | tile <= 11,100 um2, top <= 254,200 um2 | 11,083 um2 (85.7 x 129.3 um), 254,113 um2 (737.6 x 344.5 um) | T7, P13 |
@@ -67,12 +71,12 @@ typical-only model.
 | Tile cells | about 25,000 | 48,974 (synthesis), 52,806 routed | T7 |
 | Top cells of its own | about 15,000 | 40,443 (synthesis), 51,615 routed | P13 |
 | Tile utilization | 58% | 58.0% at the outline, 62% routed | T7 |
-| SLVT share | <= 25% of cells | tile 0.3%, top 0.7%, block 0.3% (fill, decap and taps left out) | T7, P14, `make check-vt` |
-| Register file | reported | 1,263.3 um2 in synthesis, 1,779.5 um2 routed; worst read path +142.8 ps at SS, propagated clocks and SPEF (R1, `read_slot_q[1]` to `inverse[75]`) | T7, `make check-regfile` |
-| Idle power | <= 15% of full load | 9.5% (28.19 of 296.18 mW, standard cells at TT, estimate); split in `runs/power.rst` | T7, P14, `make check-idle-power` |
-| Scan shift | every chain | 17 chains, 89,103 flops pass | P13, T7, `make check-scan` |
-| Four-state reset | no unknown control output | RTL and routed netlists pass | P13, T7, `make check-fourstate` |
-| Flat timing | passes | into the tiles: -23.9 ps (P13), +31.5 ps (P14); the P14 check fails on -9.4 ps setup and -3.0 ps hold inside the top (`runs/flat_timing.rst`) | P13, P14, T7, `make check-flat-timing` |
+| SLVT share | <= 25% of cells | tile 0.3%, top 1.2%, block 0.3% (fill, decap and taps left out) | P23, `make check-vt` |
+| Register file | reported | 1,263.3 um2 in synthesis, 1,779.5 um2 routed; worst read path +142.8 ps at SS, propagated clocks and SPEF (R1, `read_slot_q[1]` to `inverse[75]`) | P23, `make check-regfile` |
+| Idle power | <= 15% of full load | 9.5% (28.19 of 296.18 mW, standard cells at TT, estimate; split in `runs/power.rst`); not read on P23, whose top netlist the check could not parse | T7, P14, `make check-idle-power` |
+| Scan shift | every chain | tile: 1 chain of 4,976 flops passes (P23); top: not read on P23 (netlist names); P13: 17 chains, 89,103 flops pass | P23, P13, `make check-scan` |
+| Four-state reset | no unknown control output | RTL passes (P23); routed netlists pass (P13, T7), not simulated on P23 | P23, P13, T7, `make check-fourstate` |
+| Flat timing | passes | not read on P23 (netlist names); into the tiles: -23.9 ps (P13), +31.5 ps (P14); the P14 check fails on -9.4 ps setup and -3.0 ps hold inside the top (`runs/flat_timing.rst`) | P13, P14, `make check-flat-timing` |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided
 something.
