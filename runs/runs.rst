@@ -59,7 +59,7 @@ P22   girasol_rtu     6_final      -105.2     -117         +3.1      0          
 P23   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p23.rst
 P23   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          n/a          n/a              top_p23.rst
 P23   girasol_rtu     5_5_fix      +1.8       0            +3.3      0          0 (router)   n/a              top_p23.rst
-P23   girasol_rtu     6_final      +4.5       0            +3.2      0          0 (router)   n/a              top_p23.rst
+P23   girasol_rtu     6_final      +4.5       0            +3.2      0          0 (signoff)  n/a              top_p23.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 

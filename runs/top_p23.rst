@@ -147,6 +147,14 @@ signoff/girasol_rtu.toml -j 8 --record``, started by ``make -j3 signoff``.
 The tile ends SIGNOFF PASS (27 checks passed; setup +15.5 ps, hold +4.6 ps,
 as in P18 and P19).
 
+The top ends SIGNOFF FAIL: 19 checks pass, among them drc (3 of 3, in
+4,892 s), lvs, routing, clocks, sdc, constrained, exceptions, macros, grid
+and bench; electrical and goals are open; slack fails on its pending row
+alone (below); and rtl, structure, crossings, equiv, gatesim, power and ir
+stopped with an error, since Yosys could not read the routed netlist
+(``final.v`` line 62131, ``5_5_fix_hold_net_119878``, section 6). Those
+seven were not judged on P23, and power and IR drop have no P23 figure.
+
 The top's slack check reads, from sign-off's own reports (worst slack of
 each mode, corner and side):
 

@@ -20,7 +20,10 @@ at commit 0e43e74 (its stages up to the top's ECO routing made at b532e33,
 whose difference touches no input of theirs):
 
 - `rtu_tile`: SIGNOFF PASS (27 checks).
-- `girasol_rtu`: SIGNOFF FAIL. Setup and hold pass in both modes at every
+- `girasol_rtu`: SIGNOFF FAIL. drc, lvs, routing, clocks and 15 more checks
+  pass. Seven checks (rtl, structure, crossings, equiv, gatesim, power, ir)
+  could not read the top's netlist (see the own checks below), and slack
+  failed on its stale pending row. Setup and hold pass in both modes at every
   corner for the first time (+4.5 ps at SS, hold +3.2 ps at FF). The whole
   run's slack check failed only on its pending row, under which nothing
   failed any more; with that row removed, `signoff --only slack` passes
@@ -60,7 +63,7 @@ model.
 | Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top within sign-off's 45.45 ps (`signoff` clocks pass); P21: 38.5 ps, over the 30 ps plan | T7, P23, P21 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
 | Global-route overflow | 0 | tile 0, top 0 | T7, P23 |
-| DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: lvs passes (P17), drc passes with stock-block rules only (P13) | T7, P17, P13 |
+| DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: drc, lvs and routing pass (`signoff`) | T7, P23 |
 | Static IR drop | <= 3% (1% tile, 2% top) | tile 0.11%, top passes `signoff` ir (P17; 1.51% on P13) | T7, P17 |
 | Outline | tile <= 11,100 um2, top <= 254,200 um2 | 11,083 um2 (85.7 x 129.3 um), 254,113 um2 (737.6 x 344.5 um) | T7, P13 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.9928 | B1, `signoff` bench |
