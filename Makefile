@@ -58,8 +58,8 @@ FORCE:
 
 TILE_FLOORPLAN_IN = $(PIN_SCRIPTS) flow/scripts/tile_outline.tcl flow/scripts/tile_pins.tcl \
                     flow/scripts/scan_swap.tcl flow/scripts/tile_pdn.tcl
-TOP_FLOORPLAN_IN  = $(PIN_SCRIPTS) $(TOP_SCRIPTS) flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl \
-                    flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl \
+TOP_FLOORPLAN_IN  = $(PIN_SCRIPTS) $(TOP_SCRIPTS) flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_south_pins.tcl \
+                    flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pdn_pins.tcl \
                     flow/scripts/top_fastroute.tcl
 
 $(eval $(call content_stamp,tile_synth,$(TILE_RTL) flow/rtu_tile/config.mk))

@@ -655,8 +655,14 @@ end of the spine on M4 and M6, and the leaf and update ports leave its east
 end on the same layers. Each end offers every second track from 1 um inside
 the spine's edges. The ray, result and register ports, the clocks, resets and
 test pins are on the middle half of the south edge on M7 and reach the spine
-over the south tiles, which use no metal above M5. The pins of run P14's final
-database are listed below.
+over the south tiles, which use no metal above M5. Over the tiles the via
+stacks from the M8 mesh to the tiles' M5 straps land on M7, so once the grid is
+built the south pins are placed again on the slots whose M7 track no grid
+shape crosses from the die edge to 16 um into the spine (2,100 of the 2,882
+slots on P23's floorplan, ``flow/scripts/top_pdn_pins.tcl``). In run P23,
+before that step, the pin of ``ray_data[200]`` sat on a track with 24 such
+landings, and its wire left M7 for 131 um of M3 in the channel beside the tile.
+The pins of run P14's final database are listed below.
 
 =======  =======  ========  ========  =======  ================================
 Edge     Layer    Inputs    Outputs   Slots    Ports

@@ -78,6 +78,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # Power grid
 # ----------------------------------------------------------------------------
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_pdn_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] pin_slots.tcl]
 source [file join [file dirname [info script]] top_geometry.tcl]
+source [file join [file dirname [info script]] top_south_pins.tcl]
 
 set block    [ord::get_db_block]
 set geometry [top_geometry]
@@ -29,16 +30,8 @@ place_on_slots [ordered_ports $east] [concat [edge_slots M4 $low $high] [edge_sl
 # South: shader core, register port, clocks and test, on M7 over the south
 # tiles across the middle half of the edge, with clk at the centre
 # ----------------------------------------------------------------------------
-set quarter [expr {([$die xMax] - [$die xMin]) / 4}]
-set low  [expr {[$die xMin] + $quarter}]
-set high [expr {[$die xMax] - $quarter}]
-set south {
-  ray_valid ray_slot ray_data ray_ready rst_n
-  clk
-  res_ready res_valid res_beat res_slot res_overflow res_data
-  reg_clk reg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata
-  scan_en test_mode scan_in scan_out
-}
-place_on_slots [ordered_ports $south] [edge_slots M7 $low $high] south
+# top_pdn.tcl places these pins again once the grid is built, on the slots
+# whose M7 track no via stack of the grid crosses (slots_clear_of_grid).
+place_on_slots [ordered_ports [top_south_ports]] [top_south_slots] south
 
 check_all_placed
