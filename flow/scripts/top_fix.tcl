@@ -29,7 +29,8 @@
 #             2. repairs slew and capacitance (repair_design), with the
 #                nets of the input ports held: a buffer at a port wire's far
 #                end leaves the wire's own slew as it was (P22: 357.1 ps at
-#                such a buffer's input);
+#                such a buffer's input); then steps up the buffer or
+#                inverter that drives each pin still over its limit;
 #             3. puts the smallest delay cell that covers each hold miss in
 #                front of its endpoint, and steps it down to a smaller one
 #                where the endpoint's setup slack, timed through the new cell
@@ -212,6 +213,85 @@ if {[fix_slew_misses] > 0} {
   unset_dont_touch $port_nets
   utl::info FLW 875 "top fix: slew and capacitance misses $slew_before before repair, [fix_slew_misses] after ([llength $port_nets] input-port nets held)"
 }
+
+# 2b. Drivers of what repair_design left: a buffer or inverter that drives
+# a pin over its slew or capacitance limit steps up its own family, one size
+# at a time, while that pin misses and the worst setup slack stays at the
+# margin or at its value before the step. In run P23 repair_design left two
+# BUFx6f nets of 84 and 87 um 2 to 5 ps over the 320 ps limit at SS; a
+# BUFx12f on each, timed on P23's routed SPEF, clears both. Port-driven
+# nets and delay cells are left: they have no driver here to size.
+set size_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc fix_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $pins $name] < 0} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+proc fix_pin_misses {pin} {
+  return [expr {[lsearch -exact [fix_slew_pins] $pin] >= 0}]
+}
+set upsized 0
+set slew_pins [fix_slew_pins]
+if {[fix_slew_misses] > 0 && [llength $slew_pins] == 0} {
+  utl::error FLW 889 "top fix: [fix_slew_misses] slew and capacitance misses but no pin read from the report"
+}
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || ![fix_pin_misses $name]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set original $master
+  regsub {_ASAP7_75t_L$} $master {} size
+  set ladder {}
+  foreach candidate $size_ladders {
+    if {[lsearch -exact $candidate $size] >= 0} {
+      set ladder $candidate
+    }
+  }
+  if {$ladder eq ""} {
+    utl::info FLW 890 "top fix: $name misses, driven by [get_full_name $cell] ($master), which is no buffer or inverter; left"
+    continue
+  }
+  set setup_floor [expr {min([fix_worst max], $setup_margin)}]
+  set index [lsearch -exact $ladder $size]
+  while {[fix_pin_misses $name] && $index + 1 < [llength $ladder]} {
+    incr index
+    set bigger [lindex [get_lib_cells -quiet */[lindex $ladder $index]_ASAP7_75t_L] 0]
+    if {$bigger eq ""} {
+      continue
+    }
+    replace_cell $cell $bigger
+    if {[fix_worst max] < $setup_floor} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      break
+    }
+    set master [get_property $cell ref_name]
+  }
+  if {$master ne $original} {
+    utl::info FLW 891 [format "top fix: %s now %s (was %s) for %s" [get_full_name $cell] $master $original $name]
+    incr upsized
+  }
+}
+utl::info FLW 892 "top fix: $upsized drivers upsized, [fix_slew_misses] slew and capacitance misses left"
 
 # 3. Hold: one delay cell a round in front of each endpoint under the
 # margin, the smallest whose FF delay covers what it lacks (HB1xp67 to
