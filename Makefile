@@ -295,7 +295,8 @@ signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_RESULTS)/rtu_tile_typical.lib
 
 signoff-own: handoff
 	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/own-checks
-	@$(MAKE) --no-print-directory own-checks; echo $$? > $(VERDICTS)/own-checks
+	@$(MAKE) --no-print-directory own-checks NETLIST="$(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v"; \
+	  echo $$? > $(VERDICTS)/own-checks
 
 signoff: signoff-tile signoff-top signoff-own
 	@failed=""; \
