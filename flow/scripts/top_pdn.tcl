@@ -33,7 +33,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
 # ----------------------------------------------------------------------------
 # Block mesh
 # ----------------------------------------------------------------------------
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+# M8 at a 5.4 um pitch a net: sign-off's IR analysis puts each tile's current
+# on the middle of its M5 straps, and the drop is then the strap's run to the
+# nearest stack. At a 10.8 um pitch run P24 read 2.11% at tile 15 (limit 2%,
+# 17.25 mW a tile); on P23's floorplan with the tiles' current alone the drop
+# read 2.05% at 10.8 um, 1.57% at 7.2 um and 1.26% at 5.4 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 
 # M6 and M8 run the same way, so the spine straps reach the mesh through M5
