@@ -233,11 +233,23 @@ def verilate(folder, top, sources, blocks, jobs, timeout, trace=False, block_fil
     # verilates the top again and again without end.
     build = folder / "obj"
     shutil.rmtree(build, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+    command = ["verilator", "--main", "--exe", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--top-module", top, "--Mdir", str(build), "-o", "simulation", "-j", str(jobs)]
     if blocks:
         command += ["--hierarchical", str(control)]
+    else:
+        command += ["--build"]
     if trace:
         command += ["--trace-vcd", "--trace-underscore"]
     run_tool(command + [str(source) for source in sources], folder / "verilator.log", timeout)
+    if blocks:
+        # Verilator 5.046 writes each block's verilation as one rule with two
+        # targets (its .sv and its .mk), which make -j runs twice at once: in
+        # run P24 the two runs wrote the same C++ header and the build
+        # stopped. Each block is verilated alone first, then the rest is
+        # built in parallel.
+        hier = f"-fV{top}_hier.mk"
+        run_tool(["make", "-C", str(build), hier, "-j1"] + [f"V{block}/V{block}.mk" for block in blocks],
+                 folder / "verilator_blocks.log", timeout)
+        run_tool(["make", "-C", str(build), hier, f"-j{jobs}", "hier_build"], folder / "verilator_build.log", timeout)
     return build / "simulation"
