@@ -12,3 +12,8 @@ export ECO_PORT_HOLD_MARGIN = 15
 # cover only the rerouted nets of the fix itself.
 export FIX_SETUP_MARGIN = 3
 export FIX_HOLD_MARGIN  = 3
+# Further hold margin at the tiles' input pins, in ps: the top times a tile
+# by its view, and on run P24 the view read +9.8 ps of hold at FF at
+# tiles[11].u_tile/ld_ray[136], where flat timing (both netlists, each with
+# its own SPEF) read -1.2 ps into the tile's register behind that pin.
+export FIX_TILE_HOLD_EXTRA = 12

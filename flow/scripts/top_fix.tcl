@@ -310,10 +310,28 @@ set inserted 0
 set given_up {}
 set ::fix_serial 0
 unset_dont_use $hb_cells
+# An endpoint at a tile's input pin takes FIX_TILE_HOLD_EXTRA more margin:
+# the tile's view times hold to its pin, and flat timing reads the tile's
+# own input register a few ps worse (run P24: -1.2 ps at FF into tiles[11]).
+set tile_extra $::env(FIX_TILE_HOLD_EXTRA)
+proc fix_hold_margin_at {pin hold_margin tile_extra} {
+  if {[get_property $pin is_port]} {
+    return $hold_margin
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "rtu_tile"} {
+    return [expr {$hold_margin + $tile_extra}]
+  }
+  return $hold_margin
+}
+set tile_hold_cells 0
 for {set round 1} {$round <= 4} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
-    lappend ends [get_property $path endpoint]
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $tile_extra}] \
+                  -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $path slack] < [fix_hold_margin_at $pin $hold_margin $tile_extra]} {
+      lappend ends $pin
+    }
   }
   set added 0
   set stepped 0
@@ -324,7 +342,8 @@ for {set round 1} {$round <= 4} {incr round} {
         || [dict exists $given_up [get_full_name $pin]]} {
       continue
     }
-    set lack [expr {$hold_margin - $hold}]
+    set margin [fix_hold_margin_at $pin $hold_margin $tile_extra]
+    set lack [expr {$margin - $hold}]
     foreach {cell ff ss} {HB1xp67_ASAP7_75t_L 9 16 HB2xp67_ASAP7_75t_L 14 26 HB3xp67_ASAP7_75t_L 21 38
                           HB4xp67_ASAP7_75t_L 28 51} {
       if {$ff >= $lack} {
@@ -361,6 +380,9 @@ for {set round 1} {$round <= 4} {incr round} {
       dict set given_up [get_full_name $pin] 1
       incr stepped
     }
+    if {$margin > $hold_margin} {
+      incr tile_hold_cells
+    }
     incr added
   }
   utl::info FLW 876 [format "top fix: hold round %d, %d misses, %d cells (%d stepped down for setup), hold now %.1f ps" \
@@ -371,6 +393,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 set_dont_use $hb_cells
+utl::info FLW 893 "top fix: $tile_hold_cells of the $inserted delay cells stand at tile input pins ($tile_extra ps more margin there)"
 
 # 4. Setup, with the delay cells barred again
 if {[fix_worst max] < $setup_margin} {
