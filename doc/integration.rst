@@ -125,6 +125,12 @@ south    M7       457    x 184.8 to 552.8     ``ray_*``, ``res_*``, ``reg_*``,
                                               scan and test pins
 =======  =======  =====  ===================  ==================================
 
+From commit 6941c94 on, the south pins are placed again once the power
+grid is built, on M7 tracks that the grid's via stacks leave clear; on P23's
+floorplan this moves them by 1.7 um on average and at most 3.7 um along the
+edge, with their order and edge unchanged. The abstract of the build that is
+handed off gives their positions.
+
 The west and east pins lie across the spine, which spans y = 130.1 to
 214.4 um. ``clk`` is at x = 396.2 um and ``reg_clk`` at x = 456.0 um on the
 south edge. The block routes signals on M1 to M7, and M8 and M9 carry only

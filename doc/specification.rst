@@ -695,7 +695,7 @@ tile     M5       straps, supply pins              0.12, 0.072, 2.976
 top      M1, M2   followpin rails in the spine     0.018, pitch 0.54
 top      M5       straps in the spine              0.12, 0.072, 2.976
 top      M6       straps in the spine band         0.288, 0.096, 4.32
-top      M8       mesh                             1.6, 0.4, 10.8
+top      M8       mesh                             1.6, 0.4, 5.4 (10.8 to P24)
 top      M9       mesh, supply pins                1.6, 0.4, 21.6
 =======  =======  ===============================  ============================
 
@@ -722,11 +722,22 @@ Level    Limit    VDD                     VSS                     Run
 =======  =======  ======================  ======================  =============
 tile     1%       0.11% (0.74 mV)         0.08% (0.56 mV)         T7
 top      2%       1.51% (10.6 mV)         1.30% (9.1 mV)          P13
-sum      3%       1.62%                   1.38%                   T7, P13
+top      2%       2.11% (14.8 mV)         1.99% (14.0 mV)         P24
+sum      3%       2.22%                   2.07%                   T7, P24
 =======  =======  ======================  ======================  =============
 
-The top's worst VDD drop is at a quadrant broadcast cell at the spine's north
-edge, and its worst VSS drop at tile 15.
+P13 counted each tile at 11.23 mW, the power of the top's bench; from P18 on
+sign-off counts each tile with the 17.25 mW of the tile bench's ``traffic``
+run, and P24's top fails its 2% on VDD at ``tiles[15]``. The analysis joins
+each tile's current to the middle of its M5 straps, so the drop is mostly
+the straps' run to the nearest stacks of the mesh, 3.7 and 7.1 um away with
+M8 at 10.8 um a net. From commit f4937a3 M8 runs at 5.4 um a net: with the
+tiles' current alone on P23's floorplan (OpenROAD's analysis, the M9 straps
+as sources) the drop at the tiles read 2.05% at 10.8 um and 1.26% at
+5.4 um. The routed figure at 5.4 um does not exist yet.
+
+On P13 the top's worst VDD drop was at a quadrant broadcast cell at the
+spine's north edge, and its worst VSS drop at tile 15.
 
 13 Timing budgets
 =================

@@ -60,6 +60,10 @@ P23   rtu_tile        6_final      +15.5      0            +4.6      0          
 P23   girasol_rtu     5_1_grt      -30.3      -562         -55.2     0          n/a          n/a              top_p23.rst
 P23   girasol_rtu     5_5_fix      +1.8       0            +3.3      0          0 (router)   n/a              top_p23.rst
 P23   girasol_rtu     6_final      +4.5       0            +3.2      0          0 (signoff)  n/a              top_p23.rst
+P24   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p24.rst
+P24   girasol_rtu     5_5_fix      +1.8       0            +3.3      0          0 (router)   n/a              top_p24.rst
+P24   girasol_rtu     6_final      +4.5       0            +3.2      0          0 (signoff)  n/a              top_p24.rst
+P25   girasol_rtu     5_1_grt      -113.7     -511         -66.3     0          n/a          n/a              top_p24.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -99,4 +103,11 @@ empty build folder on a new machine by ``make -j3 signoff`` at commit
 difference touches none of their inputs); its tile row is sign-off's whole
 run, its 5_5_fix row the fix stage's extraction of its first round's
 routing, and its final row sign-off's slack check (both modes, every
-corner) from sign-off's whole run (``runs/top_p23.rst``).
+corner) from sign-off's whole run (``runs/top_p23.rst``). P24 runs the fix stage,
+the final stage and ``signoff`` at both levels again on P23's build folder
+at commit 236aa5b (fix-stage names that netlist readers accept); its figures
+up to the fix stage are P23's, and its fix-stage figures equal P23's
+(``runs/top_p24.rst``). P25 and P26 are probes of the top alone from
+synthesis to global route on four threads with P23's tile views, at
+commits cc30c26 (south pins re-placed after the grid) and f4937a3 (and M8
+at 5.4 um a net), recorded in ``runs/top_p24.rst``, section 5.

@@ -14,6 +14,7 @@ girasol_rtu,exceptions,18
 girasol_rtu,hold_slack_ns,0.003173
 girasol_rtu,max_delays_ns,9.909
 girasol_rtu,period_ns,0.909
+girasol_rtu,power_mw,317.768
 girasol_rtu,setup_slack_ns,0.004537
 girasol_rtu,synth_cells,40456
 girasol_rtu,timed_endpoints,67918

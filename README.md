@@ -14,30 +14,30 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ## Status
 
-The design is not signed off. Run P23 (`runs/top_p23.rst`) rebuilt both
-levels from an empty build folder by `make -j3 signoff SIGNOFF_FLAGS=--record`
-at commit 0e43e74 (its stages up to the top's ECO routing made at b532e33,
-whose difference touches no input of theirs):
+The design is not signed off. Run P24 (`runs/top_p24.rst`) ran the top's
+fix stage, its final stage and `signoff` at both levels again, by
+`make -j3 signoff SIGNOFF_FLAGS=--record` at commit 236aa5b, on the build
+folder of run P23, which rebuilt both levels from an empty folder
+(`runs/top_p23.rst`); the fix stage repeated P23's figures exactly.
 
 - `rtu_tile`: SIGNOFF PASS (27 checks).
-- `girasol_rtu`: SIGNOFF FAIL. drc, lvs, routing, clocks and 15 more checks
-  pass. Seven checks (rtl, structure, crossings, equiv, gatesim, power, ir)
-  could not read the top's netlist (see the own checks below), and slack
-  failed on its stale pending row. Setup and hold pass in both modes at every
-  corner for the first time (+4.5 ps at SS, hold +3.2 ps at FF). The whole
-  run's slack check failed only on its pending row, under which nothing
-  failed any more; with that row removed, `signoff --only slack` passes
-  (36 of 36 items).
-  Open: electrical (9 slew pins over 320 ps at SS, worst 405.0 ps at the
-  far end of the `ray_data[200]` port wire, 2 at TT, 1 at FF, no capacitance
-  pin; causes in `runs/top_p23.rst`) and the
-  throughput goal (15.9928 tests per cycle after three attempts,
-  `runs/throughput.rst`).
-- Own checks on P23: timing models, four-state reset, Vt mix and register
-  file pass; the scan, idle-power and flat-timing checks could not read the
-  top's netlist, where the fix stage had named nets `5_5_fix_hold_net_N`,
-  which is no Verilog identifier. Commit a835d03 renames them; the fix stage
-  and what follows it are to be run again.
+- `girasol_rtu`: SIGNOFF FAIL. 26 checks pass, among them slack (setup
+  +4.5 ps at SS, hold +3.2 ps at FF, both modes, every corner), drc, lvs,
+  routing, clocks, rtl, structure, equiv, crossings, gate simulation and
+  power. It fails on IR drop (2.11% at a tile against the 2% limit) and is
+  open on electrical (9 slew pins over 320 ps at SS, worst 405.0 ps at the
+  far end of the `ray_data[200]` port wire) and on the throughput goal
+  (15.9928 tests per cycle after three attempts, `runs/throughput.rst`).
+- Own checks on P24: timing models, four-state reset (RTL and routed
+  netlists), Vt mix, register file, scan (17 chains and the tile's) and idle
+  power pass; flat timing misses hold by 1.2 ps at FF into one tile
+  register. The top's scan check first stopped in Verilator's parallel
+  build and passed once commit ed4d899 had changed that build.
+- Later commits, not yet through a routed run: the south pins placed on M7
+  tracks clear of the grid's via stacks (6941c94), the fix stage's driver
+  step for slew (be9df7f) and its 12 ps more hold margin at tile pins (eddbd31), and
+  M8 at 5.4 um a net for IR drop (f4937a3, 1.26% on the floorplan).
+  `signoff/pending` lists each open item with its cause.
 
 One RTL change was made after the freeze at commit 6f7ed99: a `keep`
 attribute that stops synthesis from merging the sixteen tile reset flops
@@ -45,8 +45,9 @@ attribute that stops synthesis from merging the sixteen tile reset flops
 cell counts (`runs/tile_size.rst`).
 
 The table gives each target of the specification against the latest
-measured figure, with its run. P23's figures come from commit 0e43e74;
-older runs were recorded at 7bedf74 (T7), 83f7613 (P13), e04e844 (P14) and
+measured figure, with its run. P24's figures come from commit 236aa5b
+(its stages before the fix stage from P23, at 0e43e74 and b532e33); older
+runs were recorded at 7bedf74 (T7), 83f7613 (P13), e04e844 (P14) and
 9dcf183 (P17). Timing is at SS (0.63 V, 100 C) with 5% OCV derates and
 27 ps setup uncertainty, and hold is the worst of SS and FF. Power and
 IR-drop figures are estimates, because the stack SRAM has a typical-only
@@ -56,15 +57,15 @@ model.
 | --- | --- | --- | --- |
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19, P23 |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19, P23 |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | +4.5 ps (`signoff`, both modes, every corner); P22: -105.2 ps, P21: -58.3 ps | P23 |
-| Hold, top | >= 0 | +3.2 ps at FF (`signoff`); P21: -3.5 ps | P23 |
-| Slew, capacitance, top | no pin over | 9 slew pins at SS (worst 405.0 ps, `ray_data[200]` port wire), 2 at TT, 1 at FF, no capacitance pin | P23 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | +4.5 ps (`signoff`, both modes, every corner); P22: -105.2 ps, P21: -58.3 ps | P23, P24 |
+| Hold, top | >= 0 | +3.2 ps at FF (`signoff`); P21: -3.5 ps | P23, P24 |
+| Slew, capacitance, top | no pin over | 9 slew pins at SS (worst 405.0 ps, `ray_data[200]` port wire), 2 at TT, 1 at FF, no capacitance pin | P23, P24 |
 | Clock-pin slew | <= 60 ps at TT | `signoff` clocks pass; 59.8 ps at P21 | P23, P21 |
 | Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top within sign-off's 45.45 ps (`signoff` clocks pass); P21: 38.5 ps, over the 30 ps plan | T7, P23, P21 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
 | Global-route overflow | 0 | tile 0, top 0 | T7, P23 |
-| DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: drc, lvs and routing pass (`signoff`) | T7, P23 |
-| Static IR drop | <= 3% (1% tile, 2% top) | tile 0.11%, top passes `signoff` ir (P17; 1.51% on P13) | T7, P17 |
+| DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: drc, lvs and routing pass (`signoff`) | T7, P23, P24 |
+| Static IR drop | <= 3% (1% tile, 2% top) | tile 0.11%; top 2.11% at a tile, over its 2% (`signoff` ir, each tile at 17.25 mW; P17 passed at 11.23 mW a tile) | T7, P24 |
 | Outline | tile <= 11,100 um2, top <= 254,200 um2 | 11,083 um2 (85.7 x 129.3 um), 254,113 um2 (737.6 x 344.5 um) | T7, P13 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.9928 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
@@ -74,12 +75,12 @@ model.
 | Tile cells | about 25,000 | 48,974 (synthesis), 52,806 routed | T7 |
 | Top cells of its own | about 15,000 | 40,443 (synthesis), 51,615 routed | P13 |
 | Tile utilization | 58% | 58.0% at the outline, 62% routed | T7 |
-| SLVT share | <= 25% of cells | tile 0.3%, top 1.2%, block 0.3% (fill, decap and taps left out) | P23, `make check-vt` |
-| Register file | reported | 1,263.3 um2 in synthesis, 1,779.5 um2 routed; worst read path +142.8 ps at SS, propagated clocks and SPEF (R1, `read_slot_q[1]` to `inverse[75]`) | P23, `make check-regfile` |
-| Idle power | <= 15% of full load | 9.5% (28.19 of 296.18 mW, standard cells at TT, estimate; split in `runs/power.rst`); not read on P23, whose top netlist the check could not parse | T7, P14, `make check-idle-power` |
-| Scan shift | every chain | tile: 1 chain of 4,976 flops passes (P23); top: not read on P23 (netlist names); P13: 17 chains, 89,103 flops pass | P23, P13, `make check-scan` |
-| Four-state reset | no unknown control output | RTL passes (P23); routed netlists pass (P13, T7), not simulated on P23 | P23, P13, T7, `make check-fourstate` |
-| Flat timing | passes | not read on P23 (netlist names); into the tiles: -23.9 ps (P13), +31.5 ps (P14); the P14 check fails on -9.4 ps setup and -3.0 ps hold inside the top (`runs/flat_timing.rst`) | P13, P14, `make check-flat-timing` |
+| SLVT share | <= 25% of cells | tile 0.3%, top 1.2%, block 0.3% (fill, decap and taps left out) | P24, `make check-vt` |
+| Register file | reported | 1,263.3 um2 in synthesis, 1,779.5 um2 routed; worst read path +142.8 ps at SS, propagated clocks and SPEF (R1, `read_slot_q[1]` to `inverse[75]`) | P24, `make check-regfile` |
+| Idle power | <= 15% of full load | 9.5% (28.34 of 296.87 mW, standard cells at TT; 10.5% with the stack SRAM, estimate; split in `runs/power.rst`) | P24, `make check-idle-power` |
+| Scan shift | every chain | tile: 1 chain of 4,976 flops passes; top: 17 chains, 89,118 of 89,118 flops pass (by hand, with the check of ed4d899) | P24, `make check-scan` |
+| Four-state reset | no unknown control output | RTL and the routed top and tile netlists pass (netlists by hand) | P24, `make check-fourstate` |
+| Flat timing | passes | fails: setup +2.5 ps at SS, hold -1.2 ps at FF on one endpoint into `tiles[11]` (`runs/top_p24.rst`, section 6); P13: -23.9 ps into the tiles | P24, `make check-flat-timing` |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided
 something.
