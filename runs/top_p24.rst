@@ -187,7 +187,7 @@ so their placement is not the one a ``make signoff`` gives:
    run   commit    change                                  global route (after its setup repair)
    P23   b532e33   -                                       setup -30.3 ps, hold -55.2 ps, 0 overflow
    P25   cc30c26   south pins re-placed after the grid     setup -113.7 ps, hold -66.3 ps, 0 overflow
-   P26   f4937a3   P25 and M8 at 5.4 um a net              (see runs/runs.rst)
+   P26   f4937a3   P25 and M8 at 5.4 um a net              setup -178.1 ps, hold -76.5 ps, 0 overflow
 
 P25's worst setup paths at global route run from the reset synchroniser
 to the tile enable flops beside the root clock gates
@@ -196,6 +196,18 @@ to the tile enable flops beside the root clock gates
 the south ports. The top's synthesis, floorplan and grid take the new
 pin step in 77 s. P25's guides for south port nets: 121 span more than
 5 um across the edge (P23: 98).
+
+P26 has P25's placement and tree (the same figures to the tree stage). The
+denser M8 mesh takes 0.9% of global routing's M6 resources and 0.2% of
+M7's. Read with OpenSTA on the global-route estimates (the level's SDC, a
+session of its own), two endpoints fail setup: ``u_tile_clocks/enable[7]``
+at -178.1 ps and ``enable[6]`` at -61.8 ps, both fed from the reset
+synchroniser; the next worst endpoint is at +5.4 ps. On P25 the same
+session read ``enable[7]`` at -113.7 ps. These one-cycle paths from the
+reset synchroniser to the enable flops beside the sixteen root gates span
+up to 350 um; on P23's placement they met timing. P26's guides for south
+port nets: 107 span more than 5 um (P25: 121). P26 was then routed in
+detail on 10 threads (section 8).
 
 
 6 Flat timing
