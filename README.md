@@ -14,8 +14,12 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ## Status
 
-The design is not signed off. Run P24 (`runs/top_p24.rst`) ran the top's
-fix stage, its final stage and `signoff` at both levels again, by
+The design is not signed off. Release 1.0 (`runs/release_1_0.rst`) was judged
+with `signoff run --release` on run P24's databases at commit 236aa5b:
+`rtu_tile` passes (SIGNOFF PASS, 28 checks) and `girasol_rtu` fails on IR
+drop, slew and the throughput goal, so the block is not released.
+
+Run P24 (`runs/top_p24.rst`) ran the top's fix stage, its final stage and `signoff` at both levels again, by
 `make -j3 signoff SIGNOFF_FLAGS=--record` at commit 236aa5b, on the build
 folder of run P23, which rebuilt both levels from an empty folder
 (`runs/top_p23.rst`); the fix stage repeated P23's figures exactly.
