@@ -76,8 +76,10 @@ bars) ended:
 * Slew at SS: 9 pins, two of them the far ends of port wires that leave M7
   for the channels between the tiles (``ray_data[200]`` 405.0 ps,
   ``ray_data[174]`` 353.0 ps), seven on two BUFx6f nets 2 to 5 ps over.
-  Commits 6941c94 (south pins on M7 tracks clear of the grid) and be9df7f
-  (the fix stage's driver step) have not been through a routed run.
+  Commit 6941c94 (south pins on M7 tracks clear of the grid) put both
+  worst port wires on M7 on probe P26's first routing, where 98 other
+  south port nets still detour on M2 to M5; be9df7f (the fix stage's
+  driver step) has not been through a routed run.
 * Throughput: 15.9928 tests per cycle after three attempts
   (``runs/throughput.rst``); only a ninth packet slot, beyond the
   specification's eight, removed every slip in the loop model.

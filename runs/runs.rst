@@ -65,6 +65,7 @@ P24   girasol_rtu     5_5_fix      +1.8       0            +3.3      0          
 P24   girasol_rtu     6_final      +4.5       0            +3.2      0          0 (signoff)  n/a              top_p24.rst
 P25   girasol_rtu     5_1_grt      -113.7     -511         -66.3     0          n/a          n/a              top_p24.rst
 P26   girasol_rtu     5_1_grt      -178.1     -266         -76.5     0          n/a          n/a              top_p24.rst
+P26   girasol_rtu     5_2_route    -109.2     n/a          -89.6     0          0 (router)   n/a              top_p24.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 

@@ -206,8 +206,12 @@ synchroniser; the next worst endpoint is at +5.4 ps. On P25 the same
 session read ``enable[7]`` at -113.7 ps. These one-cycle paths from the
 reset synchroniser to the enable flops beside the sixteen root gates span
 up to 350 um; on P23's placement they met timing. P26's guides for south
-port nets: 107 span more than 5 um (P25: 121). P26 was then routed in
-detail on 10 threads (section 8).
+port nets: 107 span more than 5 um (P25: 121). The guides of
+``ray_data[200]`` and ``ray_data[174]``, whose wires missed the slew limit
+on P23 and P24, now run straight up M7 from their pins (x = 348.0 and
+327.5 um) to their registers at the spine's edge (y = 138 um), where
+P23's ran through the channel beside tile 3. P26 was then routed in detail
+on 10 threads (section 7).
 
 
 6 Flat timing
@@ -237,14 +241,48 @@ before; with 8 ps, tried first, it put in 5, 2 at tile pins. The routing
 of those cells and flat timing after it were not run. Why the view and
 flat timing differ by 11 ps at this pin was not found.
 
-7 Open and next
+7 P26 in detailed routing
+=========================
+
+P26's global route was routed in detail by the flow's stage on 10 threads
+(the flow uses 14) in 78 minutes, from 33,323 violations after the first
+pass to 0 after the seventh (6,136, 5,144, 182, 6, 6, 0). On that routing
+(``5_2_route.odb``, written out as DEF and read by a short script of the
+probe):
+
+.. code-block:: text
+
+   net              P23 final routing                         P26 first routing
+   ray_data[200]    16 um M2, 131 um M3 in the channel, M6    137.9 um on M7, 0.2 um on M3
+   ray_data[174]    M4 at the edge, M7 in the channel, M4     136.8 um on M7, 3.1 um below
+   south port nets with over 20 um on M2 to M5:  88          98
+
+The two wires that missed the slew limit now run on M7 from pin to
+register. The detours of other south port nets through the channels
+remain, and grow (``ray_data[168]`` 243 um, 142 um of it on M3), so the
+pin step removes the cause found for ``ray_data[200]`` and not the general
+one. Read with OpenSTA on the probe's own extraction of that routing (the
+fix stage's via resistances, SPEF read at both corners, the level's SDC):
+
+.. code-block:: text
+
+   setup -109.2 ps, hold -89.6 ps (before the ECO and the fix stage)
+   18 slew pins over 320 ps, worst wire17171/A 659.2 ps, then
+   u_result_drain/wire3999/A 486.7 ps and wire5218/A 453.2 ps
+
+Which nets those pins sit on was not read. The ECO, fix and sign-off stages
+were not run on P26.
+
+8 Open and next
 ===============
 
 * IR drop: 2.11% against 2%; M8 at 5.4 um (f4937a3) is to be judged on a
   routed top.
-* Electrical: 9 slew pins; commits 6941c94 and be9df7f are to be judged on
-  a routed top. The south port nets' detours through the channels on M2 to
-  M5 (section 4) are not explained.
+* Electrical: 9 slew pins; on P26's first routing the two worst port wires
+  run on M7 (section 7), and be9df7f is still to be judged on a routed top.
+  The south port nets' detours through the channels on M2 to M5 (98 nets
+  with over 20 um there on P26) are not explained; they are the next cause
+  to find, at global route, before the next rebuild's routing.
 * Flat timing: -1.2 ps hold at FF into one tile register.
 * Throughput goal: 15.9928 tests per cycle after three attempts
   (``runs/throughput.rst``).
