@@ -37,11 +37,13 @@ folder of run P23, which rebuilt both levels from an empty folder
   power pass; flat timing misses hold by 1.2 ps at FF into one tile
   register. The top's scan check first stopped in Verilator's parallel
   build and passed once commit ed4d899 had changed that build.
-- Later commits, not yet through a routed run: the south pins placed on M7
-  tracks clear of the grid's via stacks (6941c94), the fix stage's driver
-  step for slew (be9df7f) and its 12 ps more hold margin at tile pins (eddbd31), and
-  M8 at 5.4 um a net for IR drop (f4937a3, 1.26% on the floorplan).
-  `signoff/pending` lists each open item with its cause.
+- Later commits, not yet through a whole `make signoff`: the south pins
+  placed on M7 tracks clear of the grid's via stacks (6941c94), M8 at
+  5.4 um a net for IR drop (f4937a3, 1.26% on the floorplan), the fix
+  stage's driver step for slew (be9df7f) and its 12 ps more hold margin at
+  tile pins (eddbd31). Probe P26 routed the first two in detail: the two
+  worst port wires now run on M7, while 98 south port nets still detour on
+  M2 to M5. `signoff/pending` lists each open item with its cause.
 
 One RTL change was made after the freeze at commit 6f7ed99: a `keep`
 attribute that stops synthesis from merging the sixteen tile reset flops
