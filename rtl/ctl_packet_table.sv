@@ -30,6 +30,10 @@ module ctl_packet_table #(
   input  logic [15:0]              decision_mask,
   input  logic [2:0]               decision_leaves,
 
+  // request queue, transfer at the west port one cycle later
+  input  logic                     sent_valid,
+  input  logic [2:0]               sent_slot,
+
   // update router
   input  logic                     complete_valid,
   input  logic [2:0]               complete_slot,
@@ -76,6 +80,7 @@ module ctl_packet_table #(
     logic load_start;
     logic load_done;
     logic root_issue;
+    logic sent;
     logic accept;
     logic decision;
     logic last;
@@ -91,6 +96,7 @@ module ctl_packet_table #(
     assign load_start   = load_start_valid & (load_slot == s);
     assign load_done    = load_done_valid & (load_slot == s);
     assign root_issue   = root_issue_valid & (root_slot == s);
+    assign sent         = sent_valid & (sent_slot == s);
     assign accept       = accept_valid & (accept_slot == s);
     assign decision     = decision_valid & (decision_slot == s);
     assign last         = decide_last & (decide_slot == s);
@@ -125,13 +131,15 @@ module ctl_packet_table #(
     end
 
     // request and traversal flags
+    // A request is outstanding from its transfer at the west port until its
+    // response is accepted, so a response while it still waits is dropped.
     always_ff @(posedge clk) begin
       if (rst | load_start) begin
         slot_pending[s] <= 1'b0;
         exhausted[s]    <= 1'b0;
         slot_overflow[s] <= 1'b0;
       end else begin
-        if (root_issue | (decision & decision_issue)) begin
+        if (sent) begin
           slot_pending[s] <= 1'b1;
         end else if (accept) begin
           slot_pending[s] <= 1'b0;

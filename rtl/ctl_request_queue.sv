@@ -20,11 +20,16 @@ module ctl_request_queue (
   output logic        nreq_valid,
   output logic [31:0] nreq_addr,
   output logic [2:0]  nreq_slot,
-  input  logic        nreq_ready
+  input  logic        nreq_ready,
+
+  // transfer at the port, one cycle later
+  output logic        sent_valid,
+  output logic [2:0]  sent_slot
 );
 
-  // Every slot has at most one request outstanding, so eight entries never
-  // fill.
+  // A slot's next request is formed only after the response to its last
+  // one is accepted, and that response follows the last one's transfer, so
+  // eight entries never fill.
   logic [7:0][34:0] storage;
   logic [2:0]       write_index;
   logic [2:0]       read_index;
@@ -38,6 +43,7 @@ module ctl_request_queue (
   logic             bypass;
   logic             write;
   logic             take;
+  logic             taken;
 
   assign incoming   = decision_valid | root_valid;
   assign root_taken = root_valid & ~decision_valid;
@@ -90,7 +96,23 @@ module ctl_request_queue (
     .out_valid (nreq_valid),
     .out_data  ({nreq_slot, nreq_addr}),
     .out_ready (nreq_ready),
-    .out_taken ()
+    .out_taken (taken)
   );
+
+  // transfer register
+  // A response can reach the west input register no earlier than the second
+  // cycle after its request's transfer, so the packet table sees the
+  // transfer one cycle late, which keeps nreq_ready off its flags.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_slot <= nreq_slot;
+  end
 
 endmodule

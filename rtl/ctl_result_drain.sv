@@ -38,6 +38,9 @@ module ctl_result_drain #(
   logic [2:0]         pick;
   logic [PACKETS-1:0] waiting;
   logic               pick_valid;
+  logic [PACKETS-1:0][PACKETS-1:0] earlier;
+  logic [PACKETS-1:0][PACKETS-1:0] ahead;
+  logic [PACKETS-1:0][PACKETS-1:0] ended;
   logic [7:0][63:0]   buffer;
   logic [3:0]         written;
   logic [3:0]         read;
@@ -53,15 +56,41 @@ module ctl_result_drain #(
   logic               taken;
   logic               last;
 
-  // lowest ended slot
-  // A slot is taken in the cycle it ends, before its state reads draining.
+  // oldest ended slot
+  // Packets drain in the order in which they end, and packets that end in
+  // the same cycle in ascending slot order. earlier[j][i] is written when
+  // slot j ends: slot i ended earlier if it is draining then, or ends in the
+  // same cycle from a lower slot. A slot is taken in the cycle it ends,
+  // before its state reads draining, so that cycle's order is formed from
+  // the states directly.
   assign waiting = slot_draining | slot_finished;
+
+  always_comb begin
+    for (int j = 0; j < PACKETS; j++) begin
+      for (int i = 0; i < PACKETS; i++) begin
+        ended[j][i] = slot_draining[i] | (slot_finished[i] & (i < j));
+        if (slot_finished[j]) begin
+          ahead[j][i] = ended[j][i];
+        end else begin
+          ahead[j][i] = slot_draining[i] & earlier[j][i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PACKETS; j++) begin
+      if (slot_finished[j]) begin
+        earlier[j] <= ended[j];
+      end
+    end
+  end
 
   always_comb begin
     pick       = 3'd0;
     pick_valid = 1'b0;
-    for (int s = PACKETS - 1; s >= 0; s--) begin
-      if (waiting[s]) begin
+    for (int s = 0; s < PACKETS; s++) begin
+      if (waiting[s] & (ahead[s] == '0)) begin
         pick       = 3'(s);
         pick_valid = 1'b1;
       end

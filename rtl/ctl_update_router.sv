@@ -13,6 +13,7 @@ module ctl_update_router #(
 
   // packet table
   input  logic [PACKETS-1:0] slot_traversing,
+  input  logic [PACKETS-1:0] slot_finished,
   input  logic [PACKETS-1:0] slot_leaves_open,
   output logic               complete_valid,
   output logic [2:0]         complete_slot,
@@ -46,9 +47,11 @@ module ctl_update_router #(
   end
 
   // slot check
+  // A slot counts as draining from the cycle in which it ends, one cycle
+  // before its state reads so.
   assign slot       = east_data[38:36];
   assign completion = (east_data[31:0] == 32'hFFFF_FFFF);
-  assign live       = slot_traversing[slot];
+  assign live       = slot_traversing[slot] & ~slot_finished[slot];
 
   assign complete_valid = east_valid & completion & live & slot_leaves_open[slot];
   assign complete_slot  = slot;

@@ -85,6 +85,8 @@ module girasol_rtu #(
   logic [PACKETS-1:0]       slot_draining;
   logic [PACKETS-1:0]       slot_finished;
   logic [PACKETS-1:0]       slot_pending;
+  logic                     sent_valid;
+  logic [2:0]               sent_slot;
   logic [PACKETS-1:0]       slot_leaves_open;
   logic [PACKETS-1:0]       slot_overflow;
   logic [PACKETS-1:0][15:0] slot_mask;
@@ -247,7 +249,9 @@ module girasol_rtu #(
     .nreq_valid       (nreq_valid),
     .nreq_addr        (nreq_addr),
     .nreq_slot        (nreq_slot),
-    .nreq_ready       (nreq_ready)
+    .nreq_ready       (nreq_ready),
+    .sent_valid       (sent_valid),
+    .sent_slot        (sent_slot)
   );
 
   // ==========================================================================
@@ -263,6 +267,8 @@ module girasol_rtu #(
     .load_slot         (load_slot),
     .root_issue_valid  (root_taken),
     .root_slot         (root_slot),
+    .sent_valid        (sent_valid),
+    .sent_slot         (sent_slot),
     .accept_valid      (accept_valid),
     .accept_slot       (accept_slot),
     .decide_slot       (decide_slot),
@@ -385,6 +391,7 @@ module girasol_rtu #(
     .upd_valid        (upd_valid),
     .upd_data         (upd_data),
     .slot_traversing  (slot_traversing),
+    .slot_finished    (slot_finished),
     .slot_leaves_open (slot_leaves_open),
     .complete_valid   (complete_valid),
     .complete_slot    (complete_slot),
