@@ -920,12 +920,12 @@ top     ``enable[7]`` of the tile    A tile clock that never stops costs
 The RTL of both levels is frozen at commit 6f7ed99. The benches reach 100%
 of lines and branches at both levels from the main benches alone. After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test, and it is recorded with that reason in the table below. One change has
-been made since the freeze, a synthesis attribute that leaves the function
-as it was (run P18 in the table). The tile's RTL
-last changed before it, when the FP units were rebalanced for the slow corner,
-so runs T3 and T7 synthesize the same tile netlist of 48,974 cells. Every run
-from T7 and P9 on is built from the frozen RTL.
+test, and it is recorded with that reason in the table below. Two changes
+have been made to the top since the freeze: a synthesis attribute that
+leaves the function as it was (run P18) and the repair of three packet
+control defects (run P28). The tile's RTL last changed before the freeze,
+when the FP units were rebalanced for the slow corner, so runs T3 and T7
+synthesize the same tile netlist of 48,974 cells.
 
 One known point is left in the frozen RTL: the tile's ``hit_valid`` output is
 not read by the top, so mutants in its logic can only be caught by the
@@ -953,6 +953,19 @@ P18    ``ctl_tile_clocks``: the block that holds the sixteen tile reset and
        and their function are those of the RTL at the freeze; only the
        merge is barred. Synthesis of the module alone gives 32 plain flops
        with the attribute and 17 without it.
+P28    Three defects of the top's packet control, each shown by a bench run
+       of section 15 that fails on the earlier RTL. ``ctl_result_drain``
+       picks the slot that ended first (same-cycle ends in ascending slot
+       order) through an 8 x 8 end-order record, because the lowest-slot
+       pick let lower slots that kept ending overtake a waiting packet
+       without bound while the result port was slow. ``ctl_update_router``
+       treats a slot as draining from the cycle in which it ends, because an
+       update one cycle after the last completion was written into the
+       results and not counted in ``UPD_DROPS``. ``ctl_packet_table`` marks
+       a node request outstanding at its transfer on the ``nreq`` port
+       (registered one cycle in ``ctl_request_queue``) instead of when it is
+       formed, because a response for a request that still waited at the
+       port was traversed.
 =====  ========================================================================
 
 16 Sign-off plan
