@@ -453,13 +453,13 @@ module girasol_rtu_tb;
   // ---------------------------------------------------------------------------
   // Verdict
   // ---------------------------------------------------------------------------
-  int total_errors;
-
-  always_comb begin
-    total_errors = own_errors + shader_errors + cache_errors + triangle_errors + checker_errors + requester_errors;
+  function automatic int error_total();
+    int total;
+    total = own_errors + shader_errors + cache_errors + triangle_errors + checker_errors + requester_errors;
     for (int m = 0; m < 5; m++)
-      total_errors = total_errors + monitor_errors[m];
-  end
+      total = total + monitor_errors[m];
+    return total;
+  endfunction
 
   task automatic finish_run();
     $display("summary: %0d of %0d packets, %0d nodes, %0d leaves, %0d t_max updates, %0d latency checks (max %0d)",
@@ -472,19 +472,21 @@ module girasol_rtu_tb;
              inject_kinds[0], inject_kinds[1], inject_kinds[2]);
     if (busy_load_percent > 0)
       $display("summary: %0d packets loaded after their beat 0 waited for a busy slot", busy_loads);
+    // The watchdog and the time-out fail and finish in one time step, so the
+    // verdict adds up the counts then and there.
     run_over = 1'b1;
-    if (total_errors == 0) begin
+    if (error_total() == 0) begin
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
     end else begin
-      $display("ERROR: %0d check(s) failed in run %s", total_errors, test_name);
+      $display("ERROR: %0d check(s) failed in run %s", error_total(), test_name);
       $display("BENCH FAIL");
     end
     $finish;
   endtask
 
   always @(posedge clk) begin
-    if (total_errors > 0) begin
+    if (error_total() > 0) begin
       repeat (2) @(posedge clk);
       finish_run();
     end
