@@ -48,18 +48,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=exact",
+      "+test=exact,node_drop",
       "+test=workload",
       "+test=backpressure",
       "+test=arith",
-      "+test=overflow",
+      "+test=overflow,regmap",
       "+test=updates",
-      "+test=reset_clk",
-      "+test=reset_reg",
-      "+test=regmap",
-      "+test=node_drop",
+      "+test=reset_clk,reset_reg",
       "+test=backpressure +seed=2",
-      "+test=updates +seed=2"
+      "+test=updates +seed=2",
+      "+test=drain_order",
+      "+test=late_update",
+      "+test=early_node"
     ]
   },
   "spec": "doc/specification.rst",

@@ -401,7 +401,7 @@ def write_case(name, scene, packets, results, t_max=None, table=None, leaf_count
 
     requests = sum(len(result.requests) for result in results)
     leaves = sum(len(result.leaves) for result in results)
-    print("%-9s nodes %4d  packets %3d  requests %5d  leaves %5d  overflow %d"
+    print("%-11s nodes %4d  packets %3d  requests %5d  leaves %5d  overflow %d"
           % (name, len(scene.nodes), len(packets), requests, leaves, sum(result.overflow for result in results)))
 
 
@@ -464,7 +464,7 @@ def case_updates():
                expect_order=False)
     updated = sum(1 for packet in range(len(packets)) for index in range(RAYS)
                   if t_max[packet][index] != packets[packet][index].t_max)
-    print("          rays with a hit %d of %d, hit entries %d" % (updated, RAYS * len(packets),
+    print("            rays with a hit %d of %d, hit entries %d" % (updated, RAYS * len(packets),
           sum(1 for rows in table for row in rows for word in row if word != NO_HIT)))
 
 
@@ -902,6 +902,139 @@ def case_arith():
 
 
 # ----------------------------------------------------------------------------
+# Port rule cases
+# ----------------------------------------------------------------------------
+# Packets on a unit grid at the origin: rays enter along x at distance 10 and
+# meet one leaf that covers the grid, so each root gives its leaf to all rays.
+GRID_ORIGIN = [bits(0)] * 3
+GRID_EXPONENT = [127] * 3
+EMPTY_CHILD = ([0, 0, 0], [0, 0, 0], 0, 0, 0)
+PORT_SLOT_LATE = 1
+PORT_SLOT_EARLY = 2
+
+
+def grid_node(children):
+    # children lists (lower, upper, pointer, kind, count), padded with empty ones
+    children = list(children) + [EMPTY_CHILD] * (4 - len(children))
+    return Node(GRID_ORIGIN, GRID_EXPONENT, [child[0] for child in children], [child[1] for child in children],
+                [child[2] for child in children], [child[3] for child in children],
+                [child[4] for child in children])
+
+
+def grid_rays(height, t_max):
+    return [make_ray([-10, height + 10 * index, 30 + 5 * index], [1, Fraction(1, 64), Fraction(1, 32)],
+                     t_max=t_max[index]) for index in range(RAYS)]
+
+
+def leaf_root(pointer, count):
+    return grid_node([([0, 0, 0], [200, 255, 255], pointer, KIND_LEAF, count)])
+
+
+def check_one_leaf(results, root):
+    for result in results:
+        require(result.requests == [(root, rtu_model.FULL_MASK)], "leaf root packet with more than its root request")
+        require(len(result.leaves) == 1 and result.leaves[0].mask == rtu_model.FULL_MASK,
+                "leaf root packet without its one full leaf")
+
+
+def register_line(registers):
+    return "%08x%08x%08x%08x%08x" % tuple(registers)
+
+
+def write_extra(name, file_name, lines):
+    write_lines(os.path.join(CASES_FOLDER, name), file_name, lines)
+
+
+def case_drain_order():
+    # five slots start together, four of them cycle while the fifth waits
+    rng = random.Random(53)
+    scene = Scene({0: leaf_root(0x5100, 9)}, 0, {}, {})
+    packets = [grid_rays(rng.randrange(0, 60), [bits(rng.randrange(20, 400)) for index in range(RAYS)])
+               for packet in range(25)]
+    results = traverse_all(scene, packets)
+    check_one_leaf(results, scene.root)
+    write_case("drain_order", scene, packets, results, leaf_count=0)
+
+
+def late_update_script():
+    # (packet, offset from the completion, ray, value); 103.0 is 32'h42CE0000
+    return [(0, 0, 0, rtu_model.COMPLETION), (0, 1, 3, NEGATIVE_ZERO),
+            (1, -1, 5, bits(60)), (1, 0, 0, rtu_model.COMPLETION), (1, 3, 3, NEGATIVE_ZERO), (1, 6, 10, bits(50))]
+
+
+def case_late_update():
+    slot = PORT_SLOT_LATE
+    scene = Scene({0: leaf_root(0x5200, 4)}, 0, {}, {})
+    packets = [grid_rays(40, [bits(100 + index) for index in range(RAYS)]),
+               grid_rays(20, [bits(200 + index) for index in range(RAYS)])]
+    results = traverse_all(scene, packets)
+    check_one_leaf(results, scene.root)
+
+    # each packet alone in its slot, its words in arrival order
+    rules = rtu_model.PortRules()
+    script = []
+    checkpoints = []
+    t_max = []
+    for packet, rays in enumerate(packets):
+        rules.start_load(slot)
+        rules.load(slot, [ray.t_max for ray in rays])
+        rules.request(slot)
+        require(rules.node(slot), "late update root response dropped")
+        rules.leaf(slot)
+        rules.last_node(slot, 0)
+        words = sorted((line for line in late_update_script() if line[0] == packet), key=lambda line: line[1])
+        for packet_index, offset, ray, word in words:
+            taken = rules.update(slot, ray, word, offset)
+            script.append("%02x%02x%01x%01x%01x%08x" % (packet_index, offset & 0xFF, slot, int(not taken), ray, word))
+        t_max.append(list(rules.t_max[slot]))
+        rules.drained(slot)
+        checkpoints.append(rules.registers())
+
+    require(t_max[0][3] == 0x42CE0000, "late update case: ray 3 of packet 0 does not keep 103.0")
+    require(checkpoints[0].upd_drops == 1 and checkpoints[0].sticky == rtu_model.STICKY_UPDATE,
+            "late update case: packet 0 does not drop its late update")
+    write_case("late_update", scene, packets, results, t_max=t_max, leaf_count=0)
+    write_extra("late_update", "script.hex", script)
+    write_extra("late_update", "exp_regs.hex", [register_line(registers) for registers in checkpoints])
+
+
+def case_early_node():
+    # root 1 has an inner child (node 0, one leaf) and a leaf; the stray node is random
+    slot = PORT_SLOT_EARLY
+    rng = random.Random(59)
+    nodes = {
+        1: grid_node([([0, 0, 0], [200, 255, 255], 0, KIND_INNER, 0), ([0, 0, 0], [120, 255, 255], 0x5300, KIND_LEAF, 6)]),
+        0: leaf_root(0x5301, 7),
+    }
+    scene = Scene(nodes, 1, {}, {})
+    packets = [grid_rays(30, [bits(300 + 3 * index) for index in range(RAYS)])]
+    results = traverse_all(scene, packets)
+    require([pointer for pointer, mask in results[0].requests] == [1, 0], "early node case requests")
+    require(len(results[0].leaves) == 2, "early node case leaves")
+
+    # the stray arrives while the root request still waits at the port
+    rules = rtu_model.PortRules()
+    rules.start_load(slot)
+    rules.load(slot, [ray.t_max for ray in packets[0]])
+    require(not rules.node(slot), "early node case: stray response accepted")
+    checkpoints = [rules.registers()]
+    for request in results[0].requests:
+        rules.request(slot)
+        require(rules.node(slot), "early node case: response dropped")
+    for leaf in results[0].leaves:
+        rules.leaf(slot)
+    rules.last_node(slot, 0)
+    for leaf in results[0].leaves:
+        require(rules.update(slot, 0, rtu_model.COMPLETION, 1), "early node case: completion dropped")
+    rules.drained(slot)
+    checkpoints.append(rules.registers())
+
+    write_case("early_node", scene, packets, results, leaf_count=0)
+    write_extra("early_node", "stray.hex", ["%01x%0128x" % (slot, rng.getrandbits(512))])
+    write_extra("early_node", "exp_regs.hex", [register_line(registers) for registers in checkpoints])
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 CASES = {
@@ -910,6 +1043,9 @@ CASES = {
     "arith": case_arith,
     "overflow": case_overflow,
     "updates": case_updates,
+    "drain_order": case_drain_order,
+    "late_update": case_late_update,
+    "early_node": case_early_node,
 }
 
 

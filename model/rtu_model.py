@@ -184,3 +184,101 @@ def final_t_max(rays, hit_distances):
                 best = candidate
         result.append(best)
     return result
+
+
+# ----------------------------------------------------------------------------
+# Slot rules at the ports
+# ----------------------------------------------------------------------------
+FREE, LOADING, TRAVERSING, DRAINING = range(4)
+
+COMPLETION = 0xFFFFFFFF
+DROP_LIMIT = 0xFFFF
+WORD_MASK = 0xFFFFFFFF
+
+STICKY_OVERFLOW = 1
+STICKY_UPDATE = 2
+STICKY_NODE = 4
+
+Registers = namedtuple("Registers", "sticky upd_drops node_drops packets nodes")
+
+
+def drain_order(ends):
+    # ends holds (cycle, slot) for each packet end, in any order
+    return [slot for cycle, slot in sorted(ends)]
+
+
+class PortRules:
+    # Events are applied one at a time in the order in which they reach the
+    # block, with the cycle of each end kept for the drain order.
+
+    def __init__(self, slots=8):
+        self.state = [FREE] * slots
+        self.t_max = [None] * slots
+        self.outstanding = [False] * slots
+        self.leaves_open = [0] * slots
+        self.exhausted = [False] * slots
+        self.ends = []
+        self.sticky = 0
+        self.upd_drops = 0
+        self.node_drops = 0
+        self.packets = 0
+        self.nodes = 0
+
+    def start_load(self, slot):
+        self.state[slot] = LOADING
+
+    def load(self, slot, t_max):
+        self.state[slot] = TRAVERSING
+        self.t_max[slot] = list(t_max)
+        self.outstanding[slot] = False
+        self.leaves_open[slot] = 0
+        self.exhausted[slot] = False
+
+    def request(self, slot):
+        # transfer on the nreq port
+        self.outstanding[slot] = True
+
+    def node(self, slot):
+        if self.state[slot] == TRAVERSING and self.outstanding[slot]:
+            self.outstanding[slot] = False
+            self.nodes = (self.nodes + 1) & WORD_MASK
+            return True
+        self.node_drops = min(self.node_drops + 1, DROP_LIMIT)
+        self.sticky |= STICKY_NODE
+        return False
+
+    def leaf(self, slot):
+        self.leaves_open[slot] += 1
+
+    def last_node(self, slot, cycle):
+        self.exhausted[slot] = True
+        self._end_when_done(slot, cycle)
+
+    def update(self, slot, ray, value, cycle):
+        # True when the word is written or completes a leaf, False when dropped
+        live = self.state[slot] == TRAVERSING
+        if value == COMPLETION and live and self.leaves_open[slot] > 0:
+            self.leaves_open[slot] -= 1
+            self._end_when_done(slot, cycle)
+            return True
+        if value != COMPLETION and live:
+            self.t_max[slot][ray] = value
+            return True
+        self.upd_drops = min(self.upd_drops + 1, DROP_LIMIT)
+        self.sticky |= STICKY_UPDATE
+        return False
+
+    def drained(self, slot):
+        self.state[slot] = FREE
+        self.packets = (self.packets + 1) & WORD_MASK
+
+    def drain_order(self):
+        return drain_order(self.ends)
+
+    def registers(self):
+        return Registers(self.sticky, self.upd_drops, self.node_drops, self.packets, self.nodes)
+
+    def _end_when_done(self, slot, cycle):
+        if self.exhausted[slot] and self.leaves_open[slot] == 0:
+            self.state[slot] = DRAINING
+            self.ends.append((cycle, slot))

@@ -185,5 +185,67 @@ class Traversal(unittest.TestCase):
         self.assertEqual(len(result.requests), 13 + 32)
 
 
+
+class PortEvents(unittest.TestCase):
+
+    def traversing(self, slot, t_max):
+        rules = rtu_model.PortRules()
+        rules.start_load(slot)
+        rules.load(slot, t_max)
+        rules.request(slot)
+        self.assertTrue(rules.node(slot))
+        rules.leaf(slot)
+        rules.last_node(slot, 10)
+        return rules
+
+    def test_update_after_last_completion(self):
+        rules = self.traversing(1, [100 + ray for ray in range(16)])
+        self.assertTrue(rules.update(1, 5, 60, 11))
+        self.assertTrue(rules.update(1, 0, rtu_model.COMPLETION, 12))
+        self.assertEqual(rules.state[1], rtu_model.DRAINING)
+        self.assertFalse(rules.update(1, 3, 0x80000000, 13))
+        self.assertEqual(rules.t_max[1][3], 103)
+        self.assertEqual(rules.t_max[1][5], 60)
+        self.assertEqual(rules.registers(), rtu_model.Registers(rtu_model.STICKY_UPDATE, 1, 0, 0, 1))
+
+    def test_words_for_free_and_loading_slots(self):
+        rules = rtu_model.PortRules()
+        self.assertFalse(rules.update(4, 0, 7, 0))
+        rules.start_load(4)
+        self.assertFalse(rules.update(4, 0, rtu_model.COMPLETION, 1))
+        rules.load(4, [9] * 16)
+        self.assertFalse(rules.update(4, 0, rtu_model.COMPLETION, 2))
+        self.assertEqual(rules.state[4], rtu_model.TRAVERSING)
+        self.assertEqual(rules.upd_drops, 3)
+
+    def test_node_response_before_transfer(self):
+        rules = rtu_model.PortRules()
+        rules.start_load(2)
+        rules.load(2, [0] * 16)
+        self.assertFalse(rules.node(2))
+        rules.request(2)
+        self.assertTrue(rules.node(2))
+        self.assertFalse(rules.node(2))
+        self.assertEqual(rules.registers(), rtu_model.Registers(rtu_model.STICKY_NODE, 0, 2, 0, 1))
+
+    def test_drop_counters_saturate(self):
+        rules = rtu_model.PortRules()
+        for word in range(rtu_model.DROP_LIMIT + 3):
+            rules.update(0, 0, word, word)
+            rules.node(0)
+        self.assertEqual(rules.upd_drops, rtu_model.DROP_LIMIT)
+        self.assertEqual(rules.node_drops, rtu_model.DROP_LIMIT)
+
+    def test_drain_order(self):
+        self.assertEqual(rtu_model.drain_order([(12, 7), (10, 0), (12, 3), (15, 1), (12, 5)]), [0, 3, 5, 7, 1])
+        rules = rtu_model.PortRules()
+        for slot, cycle in ((7, 5), (0, 3), (2, 5)):
+            rules.start_load(slot)
+            rules.load(slot, [0] * 16)
+            rules.last_node(slot, cycle)
+        rules.drained(0)
+        self.assertEqual(rules.drain_order(), [0, 2, 7])
+        self.assertEqual(rules.packets, 1)
+
 if __name__ == "__main__":
     unittest.main()

@@ -131,40 +131,90 @@ module girasol_rtu_tb;
   // ---------------------------------------------------------------------------
   // Run settings
   // ---------------------------------------------------------------------------
+  string  run_name;
   string  test_name;
+  string  tests [$];
   string  case_name;
   string  case_dir;
+  string  run_case;
   logic   case_ready = 1'b0;
+  logic   restart    = 1'b0;
   int     seed;
-  int     packet_limit        = 0;
-  logic   lane_packets        = 1'b0;
+  int     packet_limit;
+  logic   lane_packets;
   longint cycle_limit         = 400000;
-  logic   order_check         = 1'b1;
-  int     cache_latency_min   = 1;
-  int     cache_latency_max   = 8;
-  logic   cache_out_of_order  = 1'b0;
-  int     nreq_ready_percent  = 100;
-  int     nreq_stall_cycles   = 0;
-  int     node_gap_percent    = 0;
-  int     node_inject_percent = 0;
+  logic   order_check;
+  int     cache_latency_min;
+  int     cache_latency_max;
+  logic   cache_out_of_order;
+  int     nreq_ready_percent;
+  int     nreq_stall_cycles;
+  int     node_gap_percent;
+  int     node_inject_percent;
   int     node_inject_target  = 0;
-  logic   node_inject_reset   = 1'b0;
-  logic   send_updates        = 1'b0;
-  int     leaf_ready_percent  = 100;
-  int     tri_latency_min     = 1;
-  int     tri_latency_max     = 4;
-  int     stale_percent       = 0;
+  logic   node_inject_reset;
+  int     stray_target        = 0;
+  logic [2:0]   stray_slot    = '0;
+  logic [511:0] stray_data    = '0;
+  logic   send_updates;
+  int     leaf_ready_percent;
+  int     tri_latency_min;
+  int     tri_latency_max;
+  int     stale_percent;
   int     stale_target        = 0;
-  int     zero_percent        = 0;
-  int     res_ready_percent   = 100;
-  int     ray_gap_percent     = 0;
-  int     busy_load_percent   = 0;
-  int     pause_percent       = 0;
-  logic   load_enable         = 1'b0;
-  logic   hold_load           = 1'b0;
-  logic   beat_in_reset       = 1'b0;
+  int     zero_percent;
+  logic [SLOTS-1:0] held_slots;
+  int     word_percent;
+  logic   script_valid;
+  logic [38:0] script_word;
+  int     scripted_drops;
+  int     res_ready_percent;
+  int     ray_gap_percent;
+  int     busy_load_percent;
+  int     pause_percent;
+  logic   load_enable;
+  logic   hold_load;
+  logic   beat_in_reset;
+  logic [SLOTS-1:0] slot_mask;
+  logic   drain_check;
   logic [31:0] root;
   logic [31:0] meta [0:3];
+
+  // knobs as every test of a run starts
+  task automatic defaults();
+    case_name           = "exact";
+    packet_limit        = 0;
+    lane_packets        = 1'b0;
+    order_check         = 1'b1;
+    cache_latency_min   = 1;
+    cache_latency_max   = 8;
+    cache_out_of_order  = 1'b0;
+    nreq_ready_percent  = 100;
+    nreq_stall_cycles   = 0;
+    node_gap_percent    = 0;
+    node_inject_percent = 0;
+    node_inject_reset   = 1'b0;
+    send_updates        = 1'b0;
+    leaf_ready_percent  = 100;
+    tri_latency_min     = 1;
+    tri_latency_max     = 4;
+    stale_percent       = 0;
+    zero_percent        = 0;
+    held_slots          = '0;
+    word_percent        = 100;
+    script_valid        = 1'b0;
+    script_word         = '0;
+    scripted_drops      = 0;
+    res_ready_percent   = 100;
+    ray_gap_percent     = 0;
+    busy_load_percent   = 0;
+    pause_percent       = 0;
+    load_enable         = 1'b0;
+    hold_load           = 1'b0;
+    beat_in_reset       = 1'b0;
+    slot_mask           = '1;
+    drain_check         = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Bench models
@@ -217,6 +267,8 @@ module girasol_rtu_tb;
     .packet_limit             (packet_limit),
     .lane_packets             (lane_packets),
     .load_enable              (load_enable),
+    .slot_mask                (slot_mask),
+    .restart                  (restart),
     .hold_load                (hold_load),
     .beat_in_reset            (beat_in_reset),
     .ray_gap_percent          (ray_gap_percent),
@@ -262,6 +314,9 @@ module girasol_rtu_tb;
     .inject_percent        (node_inject_percent),
     .inject_target         (node_inject_target),
     .inject_in_reset       (node_inject_reset),
+    .stray_target          (stray_target),
+    .stray_slot            (stray_slot),
+    .stray_data            (stray_data),
     .slot_state            (slot_state),
     .slot_beats            (slot_beats),
     .nreq_valid            (nreq_valid),
@@ -290,6 +345,10 @@ module girasol_rtu_tb;
     .stale_percent      (stale_percent),
     .stale_target       (stale_target),
     .zero_percent       (zero_percent),
+    .held_slots         (held_slots),
+    .word_percent       (word_percent),
+    .script_valid       (script_valid),
+    .script_word        (script_word),
     .slot_state         (slot_state),
     .slot_packet        (slot_packet),
     .slot_beats         (slot_beats),
@@ -479,7 +538,7 @@ module girasol_rtu_tb;
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
     end else begin
-      $display("ERROR: %0d check(s) failed in run %s", error_total(), test_name);
+      $display("ERROR: %0d check(s) failed in run %s", error_total(), run_name);
       $display("BENCH FAIL");
     end
     $finish;
@@ -491,7 +550,7 @@ module girasol_rtu_tb;
       finish_run();
     end
     if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: run %s exceeded %0d cycles", test_name, cycle_limit));
+      fail($sformatf("watchdog: run %s exceeded %0d cycles", run_name, cycle_limit));
       finish_run();
     end
     if (checks_armed && cycle - last_progress > 20000) begin
@@ -577,8 +636,8 @@ module girasol_rtu_tb;
     int          node_drops;
     int          upd_drops;
     node_drops = nodes_injected > 65535 ? 65535 : nodes_injected;
-    upd_drops  = stale_sent > 65535 ? 65535 : stale_sent;
-    sticky     = {29'h0, nodes_injected > 0, stale_sent > 0, overflows_since_reset > 0};
+    upd_drops  = stale_sent + scripted_drops > 65535 ? 65535 : stale_sent + scripted_drops;
+    sticky     = {29'h0, nodes_injected > 0, upd_drops > 0, overflows_since_reset > 0};
     reg_expect(ADDR_STATUS, 32'h0, "no slot busy at the end");
     reg_expect(ADDR_STICKY, sticky, "sticky flags");
     reg_expect(ADDR_UPD_DROPS, 32'(upd_drops), "dropped updates");
@@ -654,16 +713,306 @@ module girasol_rtu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Drain order
+  // ---------------------------------------------------------------------------
+  // With drain_check set, every packet of the case ends on the completion of
+  // its last leaf, so the completions on the update port give the end order.
+  // Each drain must be of the packet that ended first, no packet waits past
+  // two drains of one other slot, and an idle result port takes the next
+  // ended packet within DRAIN_START cycles.
+  localparam int DRAIN_START = 64;
+  logic [31:0] leaf_index [0:8191];
+  int          drain_queue [$];
+  longint      ended_at      [0:SLOTS-1];
+  longint      began_at      [0:SLOTS-1];
+  int          drain_before  [0:SLOTS-1];
+  int          waited_behind [0:SLOTS-1];
+  int          open_leaves   [0:SLOTS-1];
+  int          leaves_seen   [0:SLOTS-1];
+  int          passed_by     [0:SLOTS-1][0:SLOTS-1];
+  logic        drain_active = 1'b0;
+  int          last_drain   = -1;
+  longint      idle_since   = 0;
+  logic        stall_seen   = 1'b0;
+
+  initial
+    for (int s = 0; s < SLOTS; s++) begin
+      ended_at[s]    = -1;
+      began_at[s]    = -1;
+      open_leaves[s] = 0;
+      leaves_seen[s] = 0;
+    end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drain_queue.delete();
+      drain_active = 1'b0;
+      last_drain   = -1;
+      idle_since   = cycle;
+      for (int s = 0; s < SLOTS; s++) begin
+        open_leaves[s] = 0;
+        leaves_seen[s] = 0;
+      end
+    end else if (drain_check) begin
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_state[2*s +: 2] == 2'd1) begin
+          open_leaves[s] = 0;
+          leaves_seen[s] = 0;
+        end
+
+      // ends
+      if (leaf_valid && leaf_ready) begin
+        open_leaves[leaf_data[50:48]]++;
+        leaves_seen[leaf_data[50:48]]++;
+      end
+      if (upd_valid && upd_data[31:0] == 32'hFFFF_FFFF && open_leaves[upd_data[38:36]] > 0) begin
+        int s;
+        int p;
+        s = int'(upd_data[38:36]);
+        p = int'(slot_packet[16*s +: 16]);
+        open_leaves[s]--;
+        if (open_leaves[s] == 0 && leaves_seen[s] == int'(leaf_index[2*p+1])) begin
+          drain_queue.push_back(s);
+          ended_at[s] = cycle;
+          for (int d = 0; d < SLOTS; d++)
+            passed_by[s][d] = 0;
+        end
+      end
+
+      // drain starts
+      if (res_valid && !drain_active) begin
+        int d;
+        d = int'(res_slot);
+        drain_active    = 1'b1;
+        began_at[d]     = cycle;
+        drain_before[d] = last_drain;
+        last_drain      = d;
+        if (drain_queue.size() == 0)
+          fail($sformatf("drain of slot %0d began, and no packet has ended", d));
+        else begin
+          if (drain_queue[0] != d)
+            fail($sformatf("drain of slot %0d began, but slot %0d ended first (cycle %0d)", d, drain_queue[0],
+                           ended_at[drain_queue[0]]));
+          foreach (drain_queue[k])
+            if (drain_queue[k] == d) begin
+              drain_queue.delete(k);
+              break;
+            end
+          waited_behind[d] = drain_queue.size();
+          foreach (drain_queue[k]) begin
+            int w;
+            w = drain_queue[k];
+            passed_by[w][d]++;
+            assert (passed_by[w][d] <= 1)
+            else fail($sformatf("slot %0d ended in cycle %0d and still waits at the second drain of slot %0d", w,
+                                ended_at[w], d));
+          end
+        end
+      end
+      if (res_valid && res_ready && res_beat == 3'd7) begin
+        drain_active = 1'b0;
+        idle_since   = cycle;
+      end
+
+      // an idle port with a packet waiting
+      if (!drain_active && drain_queue.size() > 0 && !stall_seen) begin
+        longint since;
+        since = ended_at[drain_queue[0]] > idle_since ? ended_at[drain_queue[0]] : idle_since;
+        if (cycle - since > DRAIN_START) begin
+          stall_seen = 1'b1;
+          fail($sformatf("slot %0d ended in cycle %0d, and the idle result port began no drain in %0d cycles",
+                         drain_queue[0], ended_at[drain_queue[0]], DRAIN_START));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Directed port events
+  // ---------------------------------------------------------------------------
+  // A script.hex line holds the packet, the offset from its completion
+  // (signed), the slot, the dropped flag, the ray and the value. An
+  // exp_regs.hex line holds STICKY, UPD_DROPS, NODE_DROPS, PACKETS and NODES.
+  logic [59:0]  script [0:15];
+  logic [159:0] expected_registers [0:7];
+  logic [515:0] stray [0:0];
+
+  task automatic expect_registers(int index, string what);
+    logic [159:0] line;
+    line = expected_registers[index];
+    reg_expect(ADDR_STICKY,     line[159:128], {"STICKY ", what});
+    reg_expect(ADDR_UPD_DROPS,  line[127:96],  {"UPD_DROPS ", what});
+    reg_expect(ADDR_NODE_DROPS, line[95:64],   {"NODE_DROPS ", what});
+    reg_expect(ADDR_PACKETS,    line[63:32],   {"PACKETS ", what});
+    reg_expect(ADDR_NODES,      line[31:0],    {"NODES ", what});
+  endtask
+
+  // slot 0 ends and drains, slot 7 ends two cycles later, slots 0 to 3 go on
+  task automatic run_drain_order();
+    longint released;
+    longint first_end;
+    reg_write(ADDR_ROOT, root);
+    reg_expect(ADDR_ROOT, root, "root pointer");
+    slot_mask   = 8'h8F;
+    held_slots  = 8'h8F;
+    load_enable = 1'b1;
+    wait (leaves_accepted >= 5);
+    slot_mask = 8'h0F;
+    wait_cycles(8);
+    if (drain_queue.size() != 0 || res_valid)
+      fail("bench: a packet ended before the first completion");
+
+    @(negedge clk);
+    script_valid = 1'b1;
+    script_word  = {3'd0, 4'd0, 32'hFFFF_FFFF};
+    released     = cycle;
+    @(negedge clk);
+    script_valid = 1'b0;
+    @(negedge clk);
+    script_valid = 1'b1;
+    script_word  = {3'd7, 4'd0, 32'hFFFF_FFFF};
+    @(negedge clk);
+    script_valid = 1'b0;
+    held_slots   = '0;
+    @(negedge clk);
+    first_end = ended_at[0];
+    if (ended_at[0] <= released || ended_at[7] - ended_at[0] != 2)
+      fail("bench: slot 7 did not end two cycles after slot 0");
+
+    wait (began_at[7] > released);
+    $display("drain order: slot 0 ended in cycle %0d, slot 7 in cycle %0d, and slot 7's drain began in cycle %0d",
+             first_end, ended_at[7], began_at[7]);
+    $display("drain order: slot 7 drained after slot %0d, with %0d packets waiting behind it", drain_before[7],
+             waited_behind[7]);
+    if (drain_before[7] != 0)
+      fail($sformatf("slot 7's drain followed the drain of slot %0d, not the drain of slot 0 that it waited for",
+                     drain_before[7]));
+    if (waited_behind[7] == 0)
+      fail("bench: no other packet ended while slot 7 waited");
+    wait_all_done();
+  endtask
+
+  // scripted words around each packet's only completion, one packet at a time
+  task automatic run_late_update();
+    reg_write(ADDR_ROOT, root);
+    reg_expect(ADDR_ROOT, root, "root pointer");
+    load_enable = 1'b1;
+    for (int p = 0; p < case_packets; p++) begin
+      int         first;
+      int         last;
+      logic [2:0] slot;
+      first = 1000;
+      last  = -1000;
+      slot  = '0;
+      for (int i = 0; i < 16; i++)
+        if (int'(script[i][59:52]) == p) begin
+          int offset;
+          offset = int'($signed(script[i][51:44]));
+          first  = offset < first ? offset : first;
+          last   = offset > last ? offset : last;
+          slot   = script[i][42:40];
+        end
+      if (last < first) begin
+        fail($sformatf("the case holds no scripted words for packet %0d", p));
+        return;
+      end
+      slot_mask  = 8'(1) << slot;
+      held_slots = 8'(1) << slot;
+      wait (leaves_accepted >= p + 1);
+      slot_mask = '0;
+      wait_cycles(8);
+
+      @(negedge clk);
+      for (int offset = first; offset <= last; offset++) begin
+        script_valid = 1'b0;
+        for (int i = 0; i < 16; i++)
+          if (int'(script[i][59:52]) == p && int'($signed(script[i][51:44])) == offset) begin
+            script_valid   = 1'b1;
+            script_word    = {script[i][42:40], script[i][35:32], script[i][31:0]};
+            scripted_drops = scripted_drops + int'(script[i][39:36]);
+          end
+        @(negedge clk);
+      end
+      script_valid = 1'b0;
+
+      wait (packets_done >= p + 1);
+      wait_cycles(8);
+      expect_registers(p, $sformatf("after packet %0d", p));
+    end
+    wait_all_done();
+  endtask
+
+  // a node response for the slot while its root request waits at the port
+  task automatic run_early_node();
+    longint       waiting_since;
+    longint       stray_taken;
+    longint       ready_from;
+    logic [159:0] stray_line;
+    stray_slot = stray[0][514:512];
+    stray_data = stray[0][511:0];
+    reg_write(ADDR_ROOT, root);
+    reg_expect(ADDR_ROOT, root, "root pointer");
+    slot_mask   = 8'(1) << stray_slot;
+    load_enable = 1'b1;
+    @(posedge clk);
+    while (!(nreq_valid && nreq_slot == stray_slot))
+      @(posedge clk);
+    waiting_since = cycle;
+
+    wait_cycles(2);
+    @(negedge clk);
+    stray_target = stray_target + 1;
+    wait (nodes_injected == 1);
+    stray_taken = cycle;
+    if (!nreq_valid || nreq_ready)
+      fail("bench: the root request no longer waits at the port when the stray response is taken");
+
+    // NODES is read before the request can go, the drop registers while it goes
+    stray_line = expected_registers[0];
+    reg_expect(ADDR_NODES, stray_line[31:0], "NODES after the stray response");
+    if (cycle >= waiting_since + 100)
+      fail("bench: the NODES read outlasted the 100 cycles with nreq_ready low");
+    fork
+      begin
+        reg_expect(ADDR_NODE_DROPS, stray_line[95:64], "NODE_DROPS after the stray response");
+        reg_expect(ADDR_STICKY, stray_line[159:128], "STICKY after the stray response");
+      end
+      begin
+        wait (cycle >= waiting_since + 100);
+        @(negedge clk);
+        nreq_ready_percent = 100;
+        ready_from         = cycle + 1;
+      end
+    join
+    $display("early node: slot %0d's root request waits from cycle %0d, stray response taken by cycle %0d",
+             stray_slot, waiting_since, stray_taken);
+    $display("early node: nreq_ready high from cycle %0d", ready_from);
+    wait_all_done();
+    expect_registers(1, "at the end");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
-  task automatic configure();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "exact";
+  // +test=NAME, or NAME,NAME,... for tests of one case in turn
+  task automatic read_tests();
+    int start;
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "exact";
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
     // without +seed the simulator's own seed stands
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     else
       seed = 0;
+  endtask
+
+  task automatic configure();
     case (test_name)
       "exact": begin
         case_name          = "exact";
@@ -739,6 +1088,21 @@ module girasol_rtu_tb;
         cache_latency_max   = 12;
         node_inject_percent = 40;
       end
+      "drain_order": begin
+        case_name         = "drain_order";
+        cache_latency_max = 2;
+        res_ready_percent = 30;
+        word_percent      = 20;
+        drain_check       = 1'b1;
+      end
+      "late_update": begin
+        case_name = "late_update";
+      end
+      "early_node": begin
+        case_name          = "early_node";
+        cache_latency_max  = 1;
+        nreq_ready_percent = 0;
+      end
       default: begin
         case_name = "exact";
         fail($sformatf("unknown test %s", test_name));
@@ -746,7 +1110,12 @@ module girasol_rtu_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("packets=%d", packet_limit));
-    case_dir = {"tests/cases/", case_name};
+    if (run_case == "")
+      run_case = case_name;
+    else if (case_name != run_case)
+      fail($sformatf("test %s takes case %s, and the tests of one run share the case %s", test_name, case_name,
+                     run_case));
+    case_dir = {"tests/cases/", run_case};
     $display("run %s: case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, period_ns);
     check_file("meta.hex");
     check_file("nodes.hex");
@@ -761,9 +1130,34 @@ module girasol_rtu_tb;
     end
     if (send_updates)
       check_file("tri.hex");
+    case (test_name)
+      "late_update": begin
+        check_file("script.hex");
+        check_file("exp_regs.hex");
+      end
+      "early_node": begin
+        check_file("stray.hex");
+        check_file("exp_regs.hex");
+      end
+      default: ;
+    endcase
     if (own_errors == 0) begin
       $readmemh({case_dir, "/meta.hex"}, meta);
       root = meta[1];
+      if (drain_check)
+        $readmemh({case_dir, "/exp_leaf_idx.hex"}, leaf_index);
+      if (test_name == "late_update" || test_name == "early_node") begin
+        for (int i = 0; i < 8; i++)
+          expected_registers[i] = '1;
+        $readmemh({case_dir, "/exp_regs.hex"}, expected_registers);
+      end
+      if (test_name == "late_update") begin
+        for (int i = 0; i < 16; i++)
+          script[i] = '1;
+        $readmemh({case_dir, "/script.hex"}, script);
+      end
+      if (test_name == "early_node")
+        $readmemh({case_dir, "/stray.hex"}, stray);
     end
   endtask
 
@@ -1027,22 +1421,37 @@ module girasol_rtu_tb;
   endtask
 
   initial begin
-    configure();
-    case_ready = own_errors == 0;
-    start_resets();
-    if (own_errors == 0) begin
-      case (test_name)
-        "reset_clk": run_reset_clk();
-        "reset_reg": run_reset_reg();
-        "regmap":    run_regmap();
-        default:     run_traffic();
-      endcase
-      check_counters();
-      if (busy_load_percent > 0 && busy_loads == 0)
-        fail("bench: no beat 0 waited for a busy slot");
-      if (test_name == "workload") begin
-        report_throughput();
-        run_idle();
+    read_tests();
+    run_case = "";
+    foreach (tests[index]) begin
+      if (own_errors == 0) begin
+        defaults();
+        test_name = tests[index];
+        configure();
+        case_ready = own_errors == 0;
+
+        // a later test starts from a reset of both domains, with the case's packets waiting again
+        restart = index > 0;
+        start_resets();
+        restart = 1'b0;
+      end
+      if (own_errors == 0) begin
+        case (test_name)
+          "reset_clk":   run_reset_clk();
+          "reset_reg":   run_reset_reg();
+          "regmap":      run_regmap();
+          "drain_order": run_drain_order();
+          "late_update": run_late_update();
+          "early_node":  run_early_node();
+          default:       run_traffic();
+        endcase
+        check_counters();
+        if (busy_load_percent > 0 && busy_loads == 0)
+          fail("bench: no beat 0 waited for a busy slot");
+        if (test_name == "workload") begin
+          report_throughput();
+          run_idle();
+        end
       end
     end
     wait_cycles(4);

@@ -20,6 +20,9 @@ module tb_node_cache #(
   input  int                  inject_percent,
   input  int                  inject_target,
   input  logic                inject_in_reset,
+  input  int                  stray_target,
+  input  logic [2:0]          stray_slot,
+  input  logic [511:0]        stray_data,
   input  logic [2*SLOTS-1:0]  slot_state,
   input  logic [5*SLOTS-1:0]  slot_beats,
 
@@ -72,12 +75,14 @@ module tb_node_cache #(
   logic          presenting_injection;
   int            reset_cycles;
   int            commanded;
+  int            strays;
   int            stall_left;
 
   initial begin
     error_count  = 0;
     injected     = 0;
     commanded    = 0;
+    strays       = 0;
     for (int k = 0; k < 4; k++)
       inject_kinds[k] = 0;
     reset_cycles = 0;
@@ -221,28 +226,40 @@ module tb_node_cache #(
         int slot;
         node_valid <= 1'b0;
         slot = -1;
-        if (commanded < inject_target)
-          slot = injection_slot(1'b1);
-        else if (inject_percent > 0 && chance(inject_percent))
-          slot = injection_slot(1'b0);
-        if (slot >= 0) begin
-          if (commanded < inject_target)
-            commanded = commanded + 1;
-          inject_kinds[slot_state[2*slot +: 2]] = inject_kinds[slot_state[2*slot +: 2]] + 1;
+
+        // a stray response aimed at one slot, whatever its state
+        if (strays < stray_target) begin
+          strays = strays + 1;
+          inject_kinds[slot_state[2*stray_slot +: 2]] = inject_kinds[slot_state[2*stray_slot +: 2]] + 1;
           presenting           = 1'b1;
           presenting_injection = 1'b1;
           node_valid <= 1'b1;
-          node_slot  <= 3'(slot);
-          node_data  <= node_word(meta[1]);
-        end else if (!chance(response_gap_percent)) begin
-          pick = due_entry();
-          if (pick >= 0) begin
-            entry_valid[pick]    = 1'b0;
+          node_slot  <= stray_slot;
+          node_data  <= stray_data;
+        end else begin
+          if (commanded < inject_target)
+            slot = injection_slot(1'b1);
+          else if (inject_percent > 0 && chance(inject_percent))
+            slot = injection_slot(1'b0);
+          if (slot >= 0) begin
+            if (commanded < inject_target)
+              commanded = commanded + 1;
+            inject_kinds[slot_state[2*slot +: 2]] = inject_kinds[slot_state[2*slot +: 2]] + 1;
             presenting           = 1'b1;
-            presenting_injection = 1'b0;
+            presenting_injection = 1'b1;
             node_valid <= 1'b1;
-            node_slot  <= entry_slot[pick];
-            node_data  <= node_word(entry_addr[pick]);
+            node_slot  <= 3'(slot);
+            node_data  <= node_word(meta[1]);
+          end else if (!chance(response_gap_percent)) begin
+            pick = due_entry();
+            if (pick >= 0) begin
+              entry_valid[pick]    = 1'b0;
+              presenting           = 1'b1;
+              presenting_injection = 1'b0;
+              node_valid <= 1'b1;
+              node_slot  <= entry_slot[pick];
+              node_data  <= node_word(entry_addr[pick]);
+            end
           end
         end
       end

@@ -13,6 +13,8 @@ module tb_shader_core #(
   input  int                     packet_limit,
   input  logic                   lane_packets,
   input  logic                   load_enable,
+  input  logic [SLOTS-1:0]       slot_mask,
+  input  logic                   restart,
   input  logic                   hold_load,
   input  logic                   beat_in_reset,
   input  int                     ray_gap_percent,
@@ -137,13 +139,13 @@ module tb_shader_core #(
     int pick;
     count = 0;
     for (int s = 0; s < SLOTS; s++)
-      if (state[s] == FREE)
+      if (state[s] == FREE && slot_mask[s])
         count++;
     if (count == 0)
       return -1;
     pick = int'($urandom_range(count - 1));
     for (int s = 0; s < SLOTS; s++)
-      if (state[s] == FREE) begin
+      if (state[s] == FREE && slot_mask[s]) begin
         if (pick == 0)
           return s;
         pick--;
@@ -260,6 +262,13 @@ module tb_shader_core #(
         pause_left               = 0;
         packets_done_since_reset = 0;
         overflows_since_reset    = 0;
+      end
+
+      // the next test of a run takes the case from its first packet again
+      if (restart) begin
+        for (int p = 0; p < PACKET_DEPTH; p++)
+          packet_status[p] = 2'd0;
+        packets_done <= 0;
       end
 
       // Present beat 0 late in reset, so that it stands in the first cycle after reset

@@ -19,6 +19,10 @@ module tb_triangle_unit #(
   input  int                  stale_percent,
   input  int                  stale_target,
   input  int                  zero_percent,
+  input  logic [SLOTS-1:0]    held_slots,
+  input  int                  word_percent,
+  input  logic                script_valid,
+  input  logic [38:0]         script_word,
   input  logic [2*SLOTS-1:0]  slot_state,
   input  logic [16*SLOTS-1:0] slot_packet,
   input  logic [5*SLOTS-1:0]  slot_beats,
@@ -149,7 +153,7 @@ module tb_triangle_unit #(
     count = 0;
     pick  = -1;
     for (int e = 0; e < POOL; e++)
-      if (entry_valid[e] && entry_due[e] <= cycle + 1) begin
+      if (entry_valid[e] && entry_due[e] <= cycle + 1 && !held_slots[entry_slot[e]]) begin
         count++;
         if ($urandom_range(count - 1) == 0)
           pick = e;
@@ -230,8 +234,27 @@ module tb_triangle_unit #(
       end
 
       // one word a cycle, a leaf's improving updates and then its completion
+      // A scripted word goes out in its own cycle ahead of every other word.
+      // Its completion for a held slot retires that slot's oldest held leaf.
       upd_valid <= 1'b0;
-      if (sending < 0 && commanded < stale_target) begin
+      if (script_valid) begin
+        logic [2:0] slot;
+        int         held;
+        slot = script_word[38:36];
+        held = -1;
+        if (script_word[31:0] == COMPLETION && held_slots[slot]) begin
+          for (int e = 0; e < POOL; e++)
+            if (entry_valid[e] && entry_slot[e] == slot && e != sending &&
+                (held < 0 || entry_due[e] < entry_due[held]))
+              held = e;
+          if (held < 0)
+            fail($sformatf("scripted completion for slot %0d, which has no held leaf", slot));
+          else
+            entry_valid[held] = 1'b0;
+        end
+        upd_valid <= 1'b1;
+        upd_data  <= script_word;
+      end else if (sending < 0 && commanded < stale_target) begin
         int slot;
         slot = stale_slot();
         if (slot >= 0) begin
@@ -251,7 +274,7 @@ module tb_triangle_unit #(
           upd_data  <= {3'(slot), 4'($urandom_range(15)), chance(50) ? COMPLETION : 32'h0000_0001};
         end
       end else begin
-        if (sending < 0) begin
+        if (sending < 0 && (word_percent >= 100 || chance(word_percent))) begin
           sending  = due_entry();
           next_ray = 0;
         end
