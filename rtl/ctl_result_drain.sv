@@ -78,10 +78,14 @@ module ctl_result_drain #(
     end
   end
 
+  // A slot that ends again has ended after every slot still waiting, so
+  // its column is cleared in their rows.
   always_ff @(posedge clk) begin
     for (int j = 0; j < PACKETS; j++) begin
       if (slot_finished[j]) begin
         earlier[j] <= ended[j];
+      end else begin
+        earlier[j] <= earlier[j] & ~slot_finished;
       end
     end
   end
