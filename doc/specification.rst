@@ -823,8 +823,9 @@ leaves are compared with the reference model, and register values with this
 specification. The leaves and
 requests of a slot match the model exactly when no update of that slot arrives
 during its traversal, and the final t_max always matches. A bench assertion
-holds every node's acceptance-to-request latency to 20 cycles. Its runs are
-listed below.
+holds every node's acceptance-to-request latency to 20 cycles. Its tests are
+listed below. Tests that share a case run in one simulation, each after a
+reset.
 
 ================  =============================================================
 Run               Traffic and checks
@@ -852,6 +853,19 @@ Run               Traffic and checks
 ``regmap``        every register, reset values and access rules
 ``node_drop``     node responses for slots without a request, ``NODE_DROPS``
                   and ``STICKY[2]``
+``drain_order``   slots 7 and 0 to 3 with a one-leaf root, slot 7 ending two
+                  cycles after slot 0 and during its drain while slots 0 to 3
+                  keep ending and loading, ``res_ready`` on 30% of cycles,
+                  every drain in end order and none past two drains of one
+                  other slot
+``late_update``   an update in the cycle after a packet's last completion and
+                  updates 3 and 6 cycles after it, dropped and counted in
+                  ``UPD_DROPS`` and ``STICKY[1]``, an update in the cycle
+                  before it written
+``early_node``    a node response for a slot whose ``ROOT`` request waits with
+                  ``nreq_ready`` low, dropped and counted in ``NODE_DROPS`` and
+                  ``STICKY[2]``, then one request of ``ROOT`` and the traversal
+                  from it
 ================  =============================================================
 
 The ``workload`` run prints ``FIGURE tests_per_cycle``, the ray-box tests
