@@ -84,10 +84,12 @@ entry, and its ready input drives only that stage.
 --------------
 
 The block has at most one outstanding node request for each slot, so
-``node_slot`` names the request answered. Responses may come in any order of
-slots. ``node_ready`` falls for 3 cycles after each acceptance, which gives one
-node every 4 cycles. It is also low while the leaf queue lacks room for every
-leaf of the nodes in flight, and during a ``clk`` reset.
+``node_slot`` names the request answered. A request is outstanding from the
+cycle after its transfer on the ``nreq_`` port until its response is accepted.
+Responses may come in any order of slots. ``node_ready`` falls for 3 cycles
+after each transfer, a dropped response included, which gives one node every 4
+cycles. It is also low while the leaf queue lacks room for every leaf of the
+nodes in flight, and during a ``clk`` reset.
 
 2.3 Leaf and update ports
 -------------------------
@@ -160,7 +162,7 @@ Bits       Field
 Bits       Field
 =========  ====================================================================
 [31:0]     new t_max (FP32), or ``32'hFFFFFFFF`` for a leaf completion
-[35:32]    ray
+[35:32]    ray, ignored in a completion
 [38:36]    slot
 =========  ====================================================================
 
@@ -214,6 +216,13 @@ A write of any value to a counter clears it. A write to ``STICKY`` clears the
 bits written as 1. ``PACKETS`` counts a packet when its beat 7 is accepted.
 ``NODES`` leaves out dropped responses.
 
+An access that the block performs from the second ``clk`` cycle after the
+update or transfer that causes an event shows that event in ``UPD_DROPS``,
+``STICKY[1]``, ``NODE_DROPS``, ``STICKY[2]``, ``NODES``, ``PACKETS`` and
+``STATUS`` (ray beat 0 and result beat 7), and one performed from the cycle
+after a push that overflows, cycle 20 after the acceptance of its node at the
+latest, shows the overflow in ``STICKY[0]``.
+
 4.2 Register port protocol
 --------------------------
 
@@ -230,6 +239,10 @@ The register port is a four-phase request and acknowledge on ``reg_clk``:
    is low.
 
 The protocol has no timing bound, and each side waits for the other's phase.
+The register port is specified for ``reg_clk`` at any period of 4.0 ns or
+longer against ``clk`` at 0.909 ns, asynchronous, in any phase. ``reg_clk``
+may stop while the register port is idle, with ``reg_req`` and ``reg_ack``
+low.
 
 5 Requests that meet
 ====================
@@ -255,10 +268,11 @@ The outcome where requests meet on one address or resource is listed below.
        or a completion for a slot with no outstanding leaf
      - Dropped and counted in ``UPD_DROPS``, and ``STICKY[1]`` is set. An
        update therefore never reaches a slot that is being loaded.
-   * - An update and node tests of its slot already in the tiles
-     - The order is free. A test may use t_max before or after the update.
-       The results do not depend on it, while the leaves and requests of that
-       packet may.
+   * - An update and the node tests of its slot
+     - An update that arrives before the cycle in which a node of its slot is
+       accepted is used by every test of that node, and one that arrives in
+       that cycle or later by none of them. The results do not depend on it,
+       while the leaves and requests of that packet may.
    * - A node response for a slot without an outstanding request
      - Dropped and counted in ``NODE_DROPS``, and ``STICKY[2]`` is set.
    * - Node responses of different slots
@@ -266,9 +280,10 @@ The outcome where requests meet on one address or resource is listed below.
    * - Leaves of different slots
      - Leaves leave in decision order, and the leaves of one node in its
        child order.
-   * - Packets that end in the same cycle
-     - They drain in ascending slot order, one packet at a time. A packet that
-       ends during another's drain waits for it.
+   * - Packets that wait to drain, or end in the same cycle
+     - Packets drain one at a time in the order in which they end, and packets
+       that end in the same cycle in ascending slot order. A packet that ends
+       during another's drain waits for it.
    * - A beat 0 for a busy slot
      - It waits, with ``ray_ready`` low, until the slot is free.
    * - A register write and a hardware event on one counter in the same
