@@ -57,7 +57,7 @@
       "+test=reset_clk,reset_reg",
       "+test=backpressure +seed=2",
       "+test=updates +seed=2",
-      "+test=drain_order",
+      "+test=drain_order,drain_ties",
       "+test=late_update",
       "+test=early_node"
     ]

@@ -911,6 +911,7 @@ GRID_EXPONENT = [127] * 3
 EMPTY_CHILD = ([0, 0, 0], [0, 0, 0], 0, 0, 0)
 PORT_SLOT_LATE = 1
 PORT_SLOT_EARLY = 2
+DRAIN_EMPTY_ROOT = 1
 
 
 def grid_node(children):
@@ -948,11 +949,19 @@ def write_extra(name, file_name, lines):
 def case_drain_order():
     # five slots start together, four of them cycle while the fifth waits
     rng = random.Random(53)
-    scene = Scene({0: leaf_root(0x5100, 9)}, 0, {}, {})
+    scene = Scene({0: leaf_root(0x5100, 9), DRAIN_EMPTY_ROOT: grid_node([])}, 0, {}, {})
     packets = [grid_rays(rng.randrange(0, 60), [bits(rng.randrange(20, 400)) for index in range(RAYS)])
                for packet in range(25)]
     results = traverse_all(scene, packets)
     check_one_leaf(results, scene.root)
+
+    # With ROOT at the empty node a packet ends on its only node, and the
+    # drain_ties test sets one such end against a completion.
+    nodes = {pointer: rtu_model.encode_node(node) for pointer, node in scene.nodes.items()}
+    for rays in packets:
+        result = rtu_model.traverse_packet(nodes, rays, DRAIN_EMPTY_ROOT)
+        require(result.requests == [(DRAIN_EMPTY_ROOT, rtu_model.FULL_MASK)] and result.leaves == [],
+                "empty root packet with more than its root request")
     write_case("drain_order", scene, packets, results, leaf_count=0)
 
 

@@ -828,6 +828,127 @@ module girasol_rtu_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Same-cycle ends
+  // ---------------------------------------------------------------------------
+  // One packet ends on its only node, with ROOT at the case's empty node, and
+  // one in another slot on a completion sent a swept number of cycles after
+  // that node. The offset at which the node's packet starts to drain first
+  // rests on latencies that no port gives. A tie goes to the lower slot,
+  // though, so with the node's packet in the higher slot that offset is one
+  // larger.
+  localparam int          TIE_LOW     = 2;
+  localparam int          TIE_HIGH    = 6;
+  localparam int          TIE_FIRST   = 12;
+  localparam int          TIE_OFFSETS = 6;
+  localparam logic [31:0] EMPTY_ROOT  = 32'd1;
+  longint node_taken_at [0:SLOTS-1];
+  longint completion_at [0:SLOTS-1];
+  logic   tie_armed = 1'b0;
+  int     tie_first = -1;
+
+  always @(posedge clk) begin
+    if (node_valid && node_ready)
+      node_taken_at[node_slot] = cycle;
+    if (upd_valid && upd_data[31:0] == 32'hFFFF_FFFF)
+      completion_at[upd_data[38:36]] = cycle;
+    if (tie_armed && res_valid && tie_first < 0)
+      tie_first = int'(res_slot);
+  end
+
+  task automatic set_root(input logic [31:0] pointer);
+    reg_write(ADDR_ROOT, pointer);
+    root = pointer;
+  endtask
+
+  // a node end against a completion end, each slot order swept over the offsets
+  task automatic run_drain_ties();
+    logic node_first [0:1][0:TIE_OFFSETS-1];
+    int   flip [0:1];
+    if (int'(meta[3]) <= int'(EMPTY_ROOT)) begin
+      fail($sformatf("bench: case %s holds no empty node %0d", run_case, EMPTY_ROOT));
+      return;
+    end
+    load_enable = 1'b1;
+    slot_mask   = '0;
+
+    for (int side = 0; side < 2; side++)
+      for (int k = 0; k < TIE_OFFSETS; k++) begin
+        int node_end_slot;
+        int completion_slot;
+        int offset;
+        int done;
+        int leaves;
+        node_end_slot   = side == 0 ? TIE_LOW : TIE_HIGH;
+        completion_slot = side == 0 ? TIE_HIGH : TIE_LOW;
+        offset          = TIE_FIRST + k;
+        done            = packets_done;
+        leaves          = leaves_accepted;
+
+        // completion packet, its leaf held
+        set_root(meta[1]);
+        slot_mask  = 8'(1) << completion_slot;
+        held_slots = 8'(1) << completion_slot;
+        wait (leaves_accepted == leaves + 1);
+        slot_mask = '0;
+
+        // node packet, with the completion timed from its node
+        set_root(EMPTY_ROOT);
+        slot_mask = 8'(1) << node_end_slot;
+        @(posedge clk);
+        while (!(node_valid && node_ready && int'(node_slot) == node_end_slot))
+          @(posedge clk);
+        slot_mask = '0;
+        tie_first = -1;
+        tie_armed = 1'b1;
+
+        // a scripted word is on the port two edges after it is set
+        wait_cycles(offset - 2);
+        @(negedge clk);
+        script_valid = 1'b1;
+        script_word  = {3'(completion_slot), 4'd0, 32'hFFFF_FFFF};
+        @(negedge clk);
+        script_valid = 1'b0;
+        held_slots   = '0;
+
+        wait (packets_done == done + 2);
+        tie_armed = 1'b0;
+        if (completion_at[completion_slot] - node_taken_at[node_end_slot] != longint'(offset))
+          fail($sformatf("bench: completion of slot %0d came %0d cycles after the node of slot %0d, not %0d",
+                         completion_slot, completion_at[completion_slot] - node_taken_at[node_end_slot],
+                         node_end_slot, offset));
+        node_first[side][k] = tie_first == node_end_slot;
+      end
+
+    // one change of order on each side, one offset later with the node end in the higher slot
+    for (int side = 0; side < 2; side++) begin
+      flip[side] = -1;
+      for (int k = 0; k < TIE_OFFSETS; k++)
+        if (node_first[side][k] && flip[side] < 0)
+          flip[side] = k;
+      if (flip[side] <= 0)
+        fail($sformatf("bench: offsets %0d to %0d show no change of drain order with the node end in slot %0d",
+                       TIE_FIRST, TIE_FIRST + TIE_OFFSETS - 1, side == 0 ? TIE_LOW : TIE_HIGH));
+      else
+        for (int k = flip[side]; k < TIE_OFFSETS; k++)
+          if (!node_first[side][k])
+            fail($sformatf("slot %0d drained before slot %0d at offset %0d, and after it at offset %0d",
+                           side == 0 ? TIE_HIGH : TIE_LOW, side == 0 ? TIE_LOW : TIE_HIGH, TIE_FIRST + k,
+                           TIE_FIRST + flip[side]));
+    end
+    if (flip[0] > 0 && flip[1] > 0) begin
+      $display("drain ties: the node end drains first from offset %0d in slot %0d and from offset %0d in slot %0d",
+               TIE_FIRST + flip[0], TIE_LOW, TIE_FIRST + flip[1], TIE_HIGH);
+      if (flip[1] != flip[0] + 1)
+        fail($sformatf("same-cycle ends: the node end in slot %0d drains first from offset %0d, in slot %0d from %0d",
+                       TIE_LOW, TIE_FIRST + flip[0], TIE_HIGH, TIE_FIRST + flip[1]));
+    end
+
+    set_root(meta[1]);
+    slot_mask = '1;
+    wait_all_done();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Directed port events
   // ---------------------------------------------------------------------------
   // A script.hex line holds the packet, the offset from its completion
@@ -1102,6 +1223,13 @@ module girasol_rtu_tb;
         case_name          = "early_node";
         cache_latency_max  = 1;
         nreq_ready_percent = 0;
+      end
+      // Its node packets start from the empty node, not from the case's root,
+      // so the case's request and leaf lists do not hold for them.
+      "drain_ties": begin
+        case_name         = "drain_order";
+        order_check       = 1'b0;
+        cache_latency_max = 1;
       end
       default: begin
         case_name = "exact";
@@ -1443,6 +1571,7 @@ module girasol_rtu_tb;
           "drain_order": run_drain_order();
           "late_update": run_late_update();
           "early_node":  run_early_node();
+          "drain_ties":  run_drain_ties();
           default:       run_traffic();
         endcase
         check_counters();
