@@ -858,6 +858,9 @@ Run               Traffic and checks
                   keep ending and loading, ``res_ready`` on 30% of cycles,
                   every drain in end order and none past two drains of one
                   other slot
+``drain_ties``    a packet that ends on its only node against one that ends on
+                  a held completion 12 to 17 cycles later, in slots 2 and 6,
+                  same-cycle ends drained in ascending slot order
 ``late_update``   an update in the cycle after a packet's last completion and
                   updates 3 and 6 cycles after it, dropped and counted in
                   ``UPD_DROPS`` and ``STICKY[1]``, an update in the cycle
