@@ -50,11 +50,11 @@
     "plusargs": [
       "+test=exact,node_drop",
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,leaf_full",
       "+test=arith",
       "+test=overflow,regmap",
       "+test=updates",
-      "+test=reset_clk,reset_reg",
+      "+test=reset_clk,reset_reg,reset_bypass",
       "+test=backpressure +seed=2",
       "+test=updates +seed=2",
       "+test=drain_order,drain_ties",

@@ -366,12 +366,13 @@ def write_case(name, scene, packets, results, t_max=None, table=None, leaf_count
         shutil.rmtree(folder)
     os.makedirs(folder)
 
-    # scene and rays
-    node_lines = []
-    for pointer in range(max(scene.nodes) + 1):
-        node = scene.nodes.get(pointer)
-        node_lines.append("%0128x" % (rtu_model.encode_node(node) if node else 0))
-    write_lines(folder, "nodes.hex", node_lines)
+    # scene and rays, each node at the line of its pointer's low bits
+    words = {}
+    for pointer, node in scene.nodes.items():
+        require(pointer >> 16 in (0, FAR_POINTER >> 16), "node pointer %08x outside the node cache" % pointer)
+        require(pointer & 0xFFFF not in words, "two nodes share the node cache line %d" % (pointer & 0xFFFF))
+        words[pointer & 0xFFFF] = rtu_model.encode_node(node)
+    write_lines(folder, "nodes.hex", ["%0128x" % words.get(line, 0) for line in range(max(words) + 1)])
     write_lines(folder, "rays.hex", ["%064x" % rtu_model.encode_ray(ray) for rays in packets for ray in rays])
     write_lines(folder, "meta.hex", ["%08x" % word for word in (len(packets), scene.root, leaf_count, len(scene.nodes))])
 
@@ -426,10 +427,10 @@ def case_exact():
 
 
 def case_workload():
-    return random_scene_case("workload", 31, 48, (5, 6), (90, 120), 0.55)
+    return random_scene_case("workload", 31, 48, (5, 6), (90, 120), 0.55, full_queue_tree)
 
 
-def random_scene_case(name, seed, packet_count, depth_range, node_range, inner_chance):
+def random_scene_case(name, seed, packet_count, depth_range, node_range, inner_chance, extend=None):
     scene = scene_tree(seed, SCENE_BOX, depth_range, node_range, inner_chance, random_leaf_pointer_factory(seed + 7))
     packets = random_packets(random.Random(seed + 1), scene, SCENE_BOX, packet_count)
     results = traverse_all(scene, packets)
@@ -438,8 +439,59 @@ def random_scene_case(name, seed, packet_count, depth_range, node_range, inner_c
     require(checked > 0, "no geometric hits to check")
     check_leaf_masks(results, hits)
     require(not any(result.overflow for result in results), "unexpected overflow")
+    extra = extend(scene, packets, seed) if extend else None
+    if extra:
+        scene = extra[0]
     write_case(name, scene, packets, results, leaf_count=len(scene.leaf_boxes))
+    if extra:
+        for file_name, lines in extra[1].items():
+            write_extra(name, file_name, lines)
     return scene, packets, results
+
+
+# ----------------------------------------------------------------------------
+# Full leaf queue tree
+# ----------------------------------------------------------------------------
+# A root of four inner children, each of four leaves, in one box around every
+# ray origin, so that each packet sends 16 leaves from four nodes. Its node
+# pointers carry FAR_POINTER, and their stack entries set high pointer bits.
+FAR_POINTER = 0x7FFF0000
+FULL_LEAVES = 0x6A000000
+
+
+def full_queue_tree(scene, packets, seed):
+    rng = random.Random(seed + 5)
+    points = [[value(ray.origin[axis]) for axis in range(3)] for rays in packets for ray in rays]
+    lower = [min([SCENE_BOX.lower[axis]] + [point[axis] for point in points]) for axis in range(3)]
+    upper = [max([SCENE_BOX.upper[axis]] + [point[axis] for point in points]) for axis in range(3)]
+    margin = [(upper[axis] - lower[axis]) / 10 for axis in range(3)]
+    box = Box([snap(lower[axis] - margin[axis]) for axis in range(3)],
+              [snap(upper[axis] + margin[axis]) for axis in range(3)])
+    origin, exponent = node_frame(box, rng)
+    low, high = quantize(box, origin, exponent)
+
+    first = max(scene.nodes) + 1
+    root = FAR_POINTER | first
+    inner = [FAR_POINTER | (first + 1 + child) for child in range(4)]
+    nodes = dict(scene.nodes)
+    nodes[root] = Node(origin, exponent, [low] * 4, [high] * 4, inner, [KIND_INNER] * 4, [0] * 4)
+    for index, pointer in enumerate(inner):
+        leaves = [FULL_LEAVES | (4 * index + child) for child in range(4)]
+        nodes[pointer] = Node(origin, exponent, [low] * 4, [high] * 4, leaves, [KIND_LEAF] * 4,
+                              [rng.randrange(64) for child in range(4)])
+
+    encoded = {pointer: rtu_model.encode_node(node) for pointer, node in nodes.items()}
+    leaf_index = []
+    leaf_lines = []
+    for rays in packets:
+        result = rtu_model.traverse_packet(encoded, rays, root)
+        require([pointer for pointer, mask in result.requests] == [root] + inner,
+                "full queue packet does not visit the root and then its four children in order")
+        require(len(result.leaves) == 16 and not result.overflow, "full queue packet without its 16 leaves")
+        leaf_index += ["%08x" % len(leaf_lines), "%08x" % len(result.leaves)]
+        leaf_lines += ["%014x" % (leaf.count << 48 | leaf.mask << 32 | leaf.pointer) for leaf in result.leaves]
+    files = {"full_root.hex": ["%08x" % root], "full_leaf_idx.hex": leaf_index, "full_leaf.hex": leaf_lines}
+    return scene._replace(nodes=nodes), files
 
 
 # ----------------------------------------------------------------------------

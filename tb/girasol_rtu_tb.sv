@@ -472,7 +472,7 @@ module girasol_rtu_tb;
     reset_low <= rst_n ? 0 : reset_low + 1;
 
     // nothing is accepted or offered while the block is in reset
-    if (!rst_n && reset_low >= RESET_SETTLE) begin
+    if (!rst_n && !test_mode && reset_low >= RESET_SETTLE) begin
       if (nreq_valid || leaf_valid || res_valid)
         fail($sformatf("output valid in reset (nreq %b leaf %b res %b)", nreq_valid, leaf_valid, res_valid));
       if (node_ready || ray_ready)
@@ -650,9 +650,12 @@ module girasol_rtu_tb;
   // Test inputs in functional operation
   // ---------------------------------------------------------------------------
   // The functional SDC bounds paths from scan_en, test_mode and scan_in to the
-  // 5.0 ns shift period, which holds only while they stay static here.
+  // 5.0 ns shift period, which holds only while they stay static here. Only
+  // the reset_bypass test raises test_mode, with the block idle.
+  logic bypass_test = 1'b0;
+
   always @(posedge clk) begin
-    assert (scan_en == 1'b0 && test_mode == 1'b0)
+    assert (scan_en == 1'b0 && (test_mode == 1'b0 || bypass_test))
       else $error("scan_en or test_mode changed in functional operation");
   end
 
@@ -949,6 +952,119 @@ module girasol_rtu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Full leaf queue
+  // ---------------------------------------------------------------------------
+  // With ROOT at the case's full-queue tree, a packet sends four leaves from
+  // each node after its root. While the leaf port takes every leaf, the queue
+  // never lacks room at one node every four cycles, so a waiting response is
+  // taken four cycles after the previous one. While leaf_ready is held low,
+  // the queue fills and node_ready must stay low until it has room again,
+  // and every leaf still leaves in the model's order.
+  localparam int FULL_SETTLE = 64;
+  logic        full_check = 1'b0;
+  logic        full_open  = 1'b0;
+  logic [31:0] full_root [0:0];
+  logic [55:0] full_leaf [0:1023];
+  logic [31:0] full_leaf_idx [0:127];
+  int          full_leaf_pos [0:SLOTS-1];
+  logic        full_ended [0:SLOTS-1];
+  int          leaf_ready_run;
+  int          leaf_stall_run;
+  int          open_cycles;
+  int          full_cycles;
+  int          full_packets;
+
+  always @(posedge clk) begin
+    leaf_ready_run <= leaf_ready ? leaf_ready_run + 1 : 0;
+    leaf_stall_run <= leaf_ready ? 0 : leaf_stall_run + 1;
+    if (!rst_n || !full_check) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        full_leaf_pos[s] = 0;
+        full_ended[s]    = 1'b0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++)
+        if (slot_state[2*s +: 2] == 2'd1) begin
+          full_leaf_pos[s] = 0;
+          full_ended[s]    = 1'b0;
+        end
+
+      // leaves in the model's order
+      if (leaf_valid && leaf_ready) begin
+        int          s;
+        int          p;
+        logic [55:0] expected;
+        s        = int'(leaf_data[50:48]);
+        p        = int'(slot_packet[16*s +: 16]);
+        expected = full_leaf[int'(full_leaf_idx[2*p]) + full_leaf_pos[s]];
+        if (full_leaf_pos[s] >= int'(full_leaf_idx[2*p+1]))
+          fail($sformatf("full queue: packet %0d leaf %0d (pointer %08h), beyond its %0d leaves", p, full_leaf_pos[s],
+                         leaf_data[31:0], full_leaf_idx[2*p+1]));
+        else if (leaf_data[56:0] !== {expected[53:48], 3'(s), expected[47:0]})
+          fail($sformatf("full queue: packet %0d leaf %0d pointer %08h mask %04h count %0d, expected pointer %08h mask %04h count %0d",
+                         p, full_leaf_pos[s], leaf_data[31:0], leaf_data[47:32], leaf_data[56:51], expected[31:0],
+                         expected[47:32], expected[55:48]));
+        full_leaf_pos[s]++;
+      end
+      if (res_valid && !full_ended[res_slot] && slot_state[2*res_slot +: 2] == 2'd2) begin
+        int p;
+        p = int'(slot_packet[16*res_slot +: 16]);
+        full_ended[res_slot] = 1'b1;
+        full_packets++;
+        if (full_leaf_pos[res_slot] != int'(full_leaf_idx[2*p+1]))
+          fail($sformatf("full queue: packet %0d ended after %0d leaves, expected %0d", p, full_leaf_pos[res_slot],
+                         full_leaf_idx[2*p+1]));
+      end
+
+      // node_ready against the leaf port
+      if (node_valid && since_node >= 3) begin
+        if (full_open && leaf_ready_run >= FULL_SETTLE) begin
+          open_cycles++;
+          if (!node_ready)
+            fail($sformatf("full queue: slot %0d response refused %0d cycles after the last node, with leaf_ready high for %0d cycles",
+                           node_slot, since_node + 1, leaf_ready_run));
+        end
+        if (!full_open && leaf_stall_run >= FULL_SETTLE && !node_ready)
+          full_cycles++;
+      end
+    end
+  end
+
+  // leaf port open for half the packets, then held low with short openings
+  task automatic run_leaf_full();
+    open_cycles  = 0;
+    full_cycles  = 0;
+    full_packets = 0;
+    set_root(full_root[0]);
+    reg_expect(ADDR_ROOT, root, "root pointer");
+    full_open   = 1'b1;
+    full_check  = 1'b1;
+    load_enable = 1'b1;
+    wait (packets_done >= packet_count / 2);
+
+    full_open = 1'b0;
+    while (!all_done) begin
+      leaf_ready_percent = 0;
+      for (int k = 0; k < 160 && !all_done; k++)
+        @(posedge clk);
+      leaf_ready_percent = 100;
+      for (int k = int'($urandom_range(12, 1)); k > 0 && !all_done; k--)
+        @(posedge clk);
+    end
+    leaf_ready_percent = 100;
+    wait_all_done();
+    full_check = 1'b0;
+    $display("full queue: %0d packets, %0d cycles with the leaf port open and a response waiting, %0d refused with it held low",
+             full_packets, open_cycles, full_cycles);
+    if (full_packets != packet_count)
+      fail($sformatf("full queue: %0d of %0d packets checked", full_packets, packet_count));
+    if (open_cycles < 100)
+      fail($sformatf("bench: only %0d cycles of waiting responses with the leaf port open", open_cycles));
+    if (full_cycles == 0)
+      fail("bench: the leaf queue never filled while leaf_ready was low");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Directed port events
   // ---------------------------------------------------------------------------
   // A script.hex line holds the packet, the offset from its completion
@@ -1196,6 +1312,9 @@ module girasol_rtu_tb;
         node_inject_reset  = 1'b1;
         beat_in_reset      = 1'b1;
       end
+      "reset_bypass": begin
+        case_name = "exact";
+      end
       "reset_reg": begin
         case_name          = "exact";
         cache_latency_max  = 12;
@@ -1228,6 +1347,13 @@ module girasol_rtu_tb;
       // so the case's request and leaf lists do not hold for them.
       "drain_ties": begin
         case_name         = "drain_order";
+        order_check       = 1'b0;
+        cache_latency_max = 1;
+      end
+      // Its packets start from the full-queue tree, not from the case's root,
+      // so the case's request and leaf lists do not hold for them.
+      "leaf_full": begin
+        case_name         = "workload";
         order_check       = 1'b0;
         cache_latency_max = 1;
       end
@@ -1267,6 +1393,11 @@ module girasol_rtu_tb;
         check_file("stray.hex");
         check_file("exp_regs.hex");
       end
+      "leaf_full": begin
+        check_file("full_root.hex");
+        check_file("full_leaf.hex");
+        check_file("full_leaf_idx.hex");
+      end
       default: ;
     endcase
     if (own_errors == 0) begin
@@ -1286,6 +1417,11 @@ module girasol_rtu_tb;
       end
       if (test_name == "early_node")
         $readmemh({case_dir, "/stray.hex"}, stray);
+      if (test_name == "leaf_full") begin
+        $readmemh({case_dir, "/full_root.hex"}, full_root);
+        $readmemh({case_dir, "/full_leaf_idx.hex"}, full_leaf_idx);
+        $readmemh({case_dir, "/full_leaf.hex"}, full_leaf);
+      end
     end
   endtask
 
@@ -1399,6 +1535,32 @@ module girasol_rtu_tb;
       fail("no register read completed after the reg_clk reset");
     if (aborted_reads == 0)
       fail("bench: the reg_clk reset met no read in flight");
+  endtask
+
+  // both reset pins low in test mode, which must leave the clk domain running
+  task automatic run_reset_bypass();
+    logic [31:0] pattern;
+    pattern = 32'h1357_9BDF;
+    reg_write(ADDR_ROOT, pattern);
+    reg_expect(ADDR_ROOT, pattern, "ROOT before the reset in test mode");
+
+    @(negedge clk);
+    bypass_test = 1'b1;
+    test_mode   = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_cycles(8);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    bypass_test = 1'b0;
+
+    reg_expect(ADDR_ROOT, pattern, "ROOT after rst_n low in test mode");
   endtask
 
   // register map, counters and clk resets under a read
@@ -1565,14 +1727,16 @@ module girasol_rtu_tb;
       end
       if (own_errors == 0) begin
         case (test_name)
-          "reset_clk":   run_reset_clk();
-          "reset_reg":   run_reset_reg();
-          "regmap":      run_regmap();
-          "drain_order": run_drain_order();
-          "late_update": run_late_update();
-          "early_node":  run_early_node();
-          "drain_ties":  run_drain_ties();
-          default:       run_traffic();
+          "reset_clk":    run_reset_clk();
+          "reset_reg":    run_reset_reg();
+          "reset_bypass": run_reset_bypass();
+          "regmap":       run_regmap();
+          "drain_order":  run_drain_order();
+          "late_update":  run_late_update();
+          "early_node":   run_early_node();
+          "drain_ties":   run_drain_ties();
+          "leaf_full":    run_leaf_full();
+          default:        run_traffic();
         endcase
         check_counters();
         if (busy_load_percent > 0 && busy_loads == 0)

@@ -123,10 +123,18 @@ module tb_node_cache #(
     return candidates[$urandom_range(candidates.size() - 1)];
   endfunction
 
+  // A pointer with bits 30:16 set names the node of its low bits, so that a
+  // case can send high pointer bits through the stack.
+  function automatic int node_line(logic [31:0] pointer);
+    if (pointer[30:16] == 15'h7FFF)
+      return int'(pointer[15:0]);
+    return int'(pointer);
+  endfunction
+
   // reserved fields carry random bits, which the block must ignore
   function automatic logic [511:0] node_word(logic [31:0] pointer);
     logic [511:0] word;
-    word          = nodes[int'(pointer) % NODE_DEPTH];
+    word          = nodes[node_line(pointer) % NODE_DEPTH];
     word[127:120] = 8'($urandom);
     word[511:480] = 32'($urandom);
     return word;
@@ -188,7 +196,7 @@ module tb_node_cache #(
         int free_entry;
         if (outstanding[nreq_slot])
           fail($sformatf("second request for slot %0d before its response", nreq_slot));
-        if (int'(nreq_addr) >= node_count || nreq_addr[31])
+        if (node_line(nreq_addr) >= node_count || nreq_addr[31])
           fail($sformatf("request of node %0d, beyond the %0d nodes of the case", nreq_addr, node_count));
         free_entry = -1;
         for (int e = 0; e < QUEUE; e++)
