@@ -823,7 +823,16 @@ def random_inverse(rng):
     return fp20.fp32_from_float(2.0 ** rng.randrange(-2, 2)) | rng.randrange(1, 1 << 23)
 
 
-def limit_ray(rng, node, axis, negative, side, start, exact_sum):
+def short_significand(number):
+    # nearest value with a 13-bit significand that ends in a one, one bit
+    # more than FP20 holds
+    unit = fp20.power_of_two(fp20.floor_log2(abs(number)) - 12)
+    steps = number / unit
+    steps = steps.numerator // steps.denominator
+    return (steps | 1) * unit
+
+
+def limit_ray(rng, node, axis, negative, side, start, exact_sum, short=False):
     origin = [bits(rng.randrange(-1500, 1500) + Fraction(rng.randrange(1, 64), 64)) for other in range(3)]
     inverse = [rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY]) for other in range(3)]
 
@@ -845,6 +854,8 @@ def limit_ray(rng, node, axis, negative, side, start, exact_sum):
     if negative:
         origin[axis] = bits(BOX_UPPER + offset)
         inverse[axis] |= 1 << 31
+    if short:
+        origin[axis] = bits(short_significand(value(origin[axis])))
     ray = fp20.Ray(origin, inverse, NEGATIVE_INFINITY, POSITIVE_INFINITY)
 
     # limit on the distance and one step outside the slab
@@ -880,6 +891,38 @@ def limit_packets(node, seed):
     require(len(rays) % RAYS == 0, "limit rays do not fill whole packets")
     rng.shuffle(rays)
     return [rays[first:first + RAYS] for first in range(0, len(rays), RAYS)]
+
+
+def truncated_offset_test(node, ray, child):
+    # the tile with the x offset rounded toward zero on both plane sides
+    offsets = fp20.node_offsets(node, ray)
+    low, high = offsets[0]
+    offsets[0] = (high, high) if low >> 19 else (low, low)
+    return fp20.child_test(offsets, node, ray, child)
+
+
+def far_offset_packet(node, seed):
+    # x limit rays whose origin lies across the node origin, so the offset is
+    # a sum, with one significand bit more than FP20 holds, and whose hit
+    # needs that inexact offset rounded outward
+    rng = random.Random(seed)
+    rays = []
+    for negative, side, start in ((True, "exit", "ahead"), (True, "exit", "inside"), (False, "entry", "behind"),
+                                  (False, "entry", "inside")) * 2:
+        for attempt in range(2000):
+            on_limit, beyond = limit_ray(rng, node, 0, negative, side, start, False, short=True)
+            if value(on_limit.origin[0]) <= 0:
+                continue
+            low, high = fp20.frame(node.origin[0], on_limit.origin[0])
+            if low != high and not truncated_offset_test(node, on_limit, ROOT_LEAF)[0]:
+                break
+        else:
+            raise GenerationError("no far offset ray needs its outward rounding")
+        require(fp20.slab(node, on_limit, ROOT_LEAF)[0], "far offset ray on its limit misses")
+        require(not fp20.slab(node, beyond, ROOT_LEAF)[0], "far offset ray beyond its limit hits")
+        rays += [on_limit, beyond]
+    rng.shuffle(rays)
+    return rays
 
 
 def case_arith():
@@ -946,6 +989,7 @@ def case_arith():
         require(fp20.slab(nodes[0], limits[index], 3)[0] == expected, "limit ray %d against the root box" % index)
     packets.append(extreme + limits)
     packets += limit_packets(nodes[0], 43)
+    packets.append(far_offset_packet(nodes[0], 47))
 
     results = traverse_all(scene, packets)
     require(not any(result.overflow for result in results), "unexpected overflow")
