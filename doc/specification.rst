@@ -836,11 +836,21 @@ Run               Traffic and checks
                   ``nreq_ready`` low for 32 cycles at a time, beat 0 offered
                   for a busy slot while every slot is taken, which must wait
                   until the slot is free
+``leaf_full``     a tree of four inner children with four leaves each
+                  (pointers with bits 30:16 set), first with ``leaf_ready``
+                  high, where a waiting node response is taken four cycles
+                  after the previous one, then with ``leaf_ready`` low for 160
+                  cycles at a time and open for 1 to 12, where the leaf queue
+                  fills and ``node_ready`` stays low, every leaf in the
+                  model's order
 ``arith``         rounding boundaries, flush, NaN and infinity, both direction
                   signs, the face-shaving and inverse-direction cases, t_max on
                   an entry or t_min on an exit distance and one FP32 step
                   beyond it, plane sums that carry exactly into the next
-                  binade, each ray also run in every tile
+                  binade, x limit rays whose origin lies across the node
+                  origin with a 13-bit significand (an offset one bit beyond
+                  FP20 that must be rounded outward), each ray also run in
+                  every tile
 ``overflow``      a 12-level tree with three inner pushes per level, overflow
                   flag, ``STICKY[0]`` and results
 ``updates``       triangle-unit latencies up to several hundred cycles, stale
@@ -851,6 +861,9 @@ Run               Traffic and checks
 ``reset_reg``     ``reg_rst_n`` alone in mid-traffic, a register access in the
                   first cycle after the reset
 ``regmap``        every register, reset values and access rules
+``reset_bypass``  ``rst_n`` and ``reg_rst_n`` low for 20 cycles with
+                  ``test_mode`` high on an idle block, ``ROOT`` keeping its
+                  value
 ``node_drop``     node responses for slots without a request, ``NODE_DROPS``
                   and ``STICKY[2]``
 ``drain_order``   slots 7 and 0 to 3 with a one-leaf root, slot 7 ending two
@@ -903,12 +916,12 @@ RTL and follows the chain's last flop in a netlist. At a release only the
 main bench counts, and the block leaves the tile's ``hit_valid`` unconnected,
 so the tile's mutants are judged on its own bench.
 
-With the ``arith`` and ``backpressure`` runs above, ``signoff run --only
-bench,mutants,coverage`` at commit 53966ba catches 29 of the top's 30 mutants
-and 17 of its 20 control mutants, and every one of the tile's 30 (one proved
-equivalent, one set aside) and 19 of its 20 control mutants. The five that
-survive change nothing that the ports show, so no bench run can catch them.
-They are listed as known weaknesses of the benches:
+``signoff run --only bench,mutants,coverage`` catches 29 of the top's 30
+mutants and 17 of its 20 control mutants at commit 15742fe, and every one
+of the tile's 30 (one proved equivalent, one set aside) and 19 of its 20
+control mutants at commit 53966ba. The five that survive change nothing
+that the ports show, so no bench run can catch them. They are listed as
+known weaknesses of the benches:
 
 ======  ===========================  ==========================================
 Draw    Mutant (``signoff``)         Why the ports cannot show it
@@ -929,6 +942,30 @@ top     ``refill_valid`` in          The extra refill writes the stack top at
         depth 1 to 0                 push overwrites it
 top     ``enable[7]`` of the tile    A tile clock that never stops costs
 105     clock gates held at 1        power only, and no port changes
+======  ===========================  ==========================================
+
+A second draw of the top (``--seed 2``) catches 27 of 30 and 18 of 20 control
+mutants at commit 15742fe. Its survivors are also known weaknesses:
+
+======  ===========================  ==========================================
+Draw    Mutant (``signoff``)         Why the ports cannot show it
+======  ===========================  ==========================================
+9       tile 7, register-file entry  The entry captures on the falling edge,
+        1, limit clock gate on the   half a cycle early, and is read only on
+        inverted clock               rising edges, where the write bypass gives
+                                     that read the new value already
+17      ``tile_hold`` reload 15      Every load, update and drain is done in
+        becomes 11                   its tile within a few cycles, well inside
+                                     11, and node work has its own hold, so
+                                     only the tile clock stops sooner
+22      drain term of ``tile_event`` The tile clocks never stop, which costs
+        held at 1                    power only
+98      tile 10 ``update_valid_q``   The flop follows the update valid, which
+        loses its reset              is 0 through reset while the tile clock
+                                     runs
+103     ``ctl_registers`` access     They are read only while ``access_valid``
+        registers load in every      is high, when they hold the values loaded
+        cycle                        at ``start`` either way
 ======  ===========================  ==========================================
 
 15.1 RTL freeze
