@@ -41,6 +41,8 @@ module ctl_result_drain #(
   logic [PACKETS-1:0][PACKETS-1:0] earlier;
   logic [PACKETS-1:0][PACKETS-1:0] ahead;
   logic [PACKETS-1:0][PACKETS-1:0] ended;
+  logic [PACKETS-1:0]              ended_row;
+  logic [PACKETS-1:0]              ahead_row;
   logic [7:0][63:0]   buffer;
   logic [3:0]         written;
   logic [3:0]         read;
@@ -65,16 +67,26 @@ module ctl_result_drain #(
   // the states directly.
   assign waiting = slot_draining | slot_finished;
 
+  // Each row passes through a whole-row temporary, because Icarus takes
+  // only one variable index into a packed array.
+  function automatic logic row_bit(logic [PACKETS-1:0] row, int index);
+    return row[index];
+  endfunction
+
   always_comb begin
     for (int j = 0; j < PACKETS; j++) begin
       for (int i = 0; i < PACKETS; i++) begin
-        ended[j][i] = slot_draining[i] | (slot_finished[i] & (i < j));
+        ended_row[i] = slot_draining[i] | (slot_finished[i] & (i < j));
+      end
+      ended[j] = ended_row;
+      for (int i = 0; i < PACKETS; i++) begin
         if (slot_finished[j]) begin
-          ahead[j][i] = ended[j][i];
+          ahead_row[i] = ended_row[i];
         end else begin
-          ahead[j][i] = slot_draining[i] & earlier[j][i];
+          ahead_row[i] = slot_draining[i] & row_bit(earlier[j], i);
         end
       end
+      ahead[j] = ahead_row;
     end
   end
 
