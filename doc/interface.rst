@@ -85,7 +85,7 @@ entry, and its ready input drives only that stage.
 
 The block has at most one outstanding node request for each slot, so
 ``node_slot`` names the request answered. A request is outstanding from the
-cycle after its transfer on the ``nreq_`` port until its response is accepted.
+cycle after its transfer on the ``nreq`` port until its response is accepted.
 Responses may come in any order of slots. ``node_ready`` falls for 3 cycles
 after each transfer, a dropped response included, which gives one node every 4
 cycles. It is also low while the leaf queue lacks room for every leaf of the
