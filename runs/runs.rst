@@ -69,6 +69,10 @@ P26   girasol_rtu     5_2_route    -109.2     n/a          -89.6     0          
 P27   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p27.rst
 P27   girasol_rtu     5_1_grt      -178.1     -266         -76.5     0          n/a          n/a              top_p27.rst
 P27   girasol_rtu     5_5_fix      -848.8     n/a          -2.3      0          0 (router)   n/a              top_p27.rst
+P28   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p28.rst
+P28   girasol_rtu     5_1_grt      -10.9      -132         -70.5     0          n/a          n/a              top_p28.rst
+P28   girasol_rtu     5_4_eco      +0.6       0            +5.0      0          0 (router)   n/a              top_p28.rst
+P28   girasol_rtu     5_5_fix      -33.9      n/a          +2.3      0          n/a          n/a              top_p28.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -119,4 +123,9 @@ at 5.4 um a net), recorded in ``runs/top_p24.rst``, section 5. P27 rebuilds
 both levels from an empty build folder by ``make -j3 signoff`` at commit
 5ffee21; its tile row is sign-off's whole run, and its 5_5_fix row is the
 fix stage's extraction of its first round's routing, read by the second
-round (``runs/top_p27.rst``).
+round (``runs/top_p27.rst``). P28 lays out the top again after the
+packet-control repair, from an empty build folder by ``make -j3 signoff`` at
+commit fabf595, whose layout 7a6471d rebuilds exactly; its 5_4_eco row is the
+ECO's own view before routing with the router's count after it, and its
+5_5_fix row the fix stage's extraction of the ECO's routing
+(``runs/top_p28.rst``).

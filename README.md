@@ -14,51 +14,61 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ## Status
 
-The design is not signed off. Release 1.0 (`runs/release_1_0.rst`) was judged
-with `signoff run --release` on run P24's databases at commit 236aa5b:
-`rtu_tile` passes (SIGNOFF PASS, 28 checks) and `girasol_rtu` fails on IR
-drop, slew and the throughput goal, so the block is not released.
+The design is not signed off. The top's packet control was repaired after
+the freeze (specification, section 15.1): packets now drain in the order in
+which they end, an update or completion after a packet's last completion is
+dropped and counted, and a node request counts as outstanding from its
+transfer at the `nreq` port. Each defect has a bench run that fails on the
+earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
+`drain_ties`), `late_update` and `early_node`. The tile is unchanged.
 
-Run P24 (`runs/top_p24.rst`) ran the top's fix stage, its final stage and `signoff` at both levels again, by
-`make -j3 signoff SIGNOFF_FLAGS=--record` at commit 236aa5b, on the build
-folder of run P23, which rebuilt both levels from an empty folder
-(`runs/top_p23.rst`); the fix stage repeated P23's figures exactly.
+- Run P28 (`runs/top_p28.rst`) lays out the repaired top, from a clean
+  `make -j3 signoff` in an empty build folder at fabf595, whose layout
+  7a6471d rebuilds exactly (section 3 of the record). `rtu_tile` passes
+  sign-off again (SIGNOFF PASS, 27 checks, P23's figures). The top had
+  reached its fix stage when this was written, and has not been through
+  `signoff`, so every top figure in the table below except the bench,
+  mutants and coverage comes from layouts of the RTL before the repair.
+- On P28's synthesized netlist, `signoff run --only gatesim` passes every
+  bench run, the three new ones included, from three random starts and from
+  all ones; the routed netlist has not been simulated.
+- At 7a6471d the top bench passes 16 of 16 items, mutants catch 29 of 30
+  (17 of 20 in control logic), and coverage is 100% of lines and branches.
+  A second draw (`--seed 2`) catches 27 of 30. The survivors of both draws
+  are listed with their reasons in the specification, section 15.
+- Release 1.0 (`runs/release_1_0.rst`) was judged with `signoff run
+  --release` on run P24's databases at commit 236aa5b, from the RTL before
+  the repair: `rtu_tile` passes and `girasol_rtu` fails on IR drop, slew and
+  the throughput goal, so the block is not released.
+- P24 (`runs/top_p24.rst`) is the last top that went through all of
+  `signoff`: SIGNOFF FAIL, with slack, drc, lvs, routing, clocks, equiv,
+  crossings, gate simulation and power passing, IR drop failing at 2.11%,
+  9 slew pins over 320 ps at SS and the throughput goal open. Its own
+  checks pass except flat timing (hold -1.2 ps at FF into one tile
+  register). P27 (`runs/top_p27.rst`) then showed IR drop passing at 1.31%
+  with M8 at 5.4 um a net, and a fix-stage hold margin that broke setup,
+  which 0db50d1 withdrew.
+- P28 is the first run whose detailed routing reads the straight guides of
+  the south port nets (9893b8c) and whose fix stage has no extra hold
+  margin at tile pins (0db50d1). At global route its setup was -10.9 ps
+  after repair (P27: -178.1 ps), with 0 overflow.
+- Weakness found and left: a reset of `reg_clk` alone (`reg_rst_n`) can
+  make the register port perform an access with the values that the
+  requester drives after its own reset, because `ctl_reg_port` samples
+  `reg_we`, `reg_addr` and `reg_wdata` one `reg_clk` cycle after it samples
+  `reg_req`, and the internal reset takes effect two to three `reg_clk`
+  cycles after the pin falls. The bench's requester holds those pins
+  through reset and sees no error.
 
-- `rtu_tile`: SIGNOFF PASS (27 checks).
-- `girasol_rtu`: SIGNOFF FAIL. 26 checks pass, among them slack (setup
-  +4.5 ps at SS, hold +3.2 ps at FF, both modes, every corner), drc, lvs,
-  routing, clocks, rtl, structure, equiv, crossings, gate simulation and
-  power. It fails on IR drop (2.11% at a tile against the 2% limit) and is
-  open on electrical (9 slew pins over 320 ps at SS, worst 405.0 ps at the
-  far end of the `ray_data[200]` port wire) and on the throughput goal
-  (15.9928 tests per cycle after three attempts, `runs/throughput.rst`).
-- Own checks on P24: timing models, four-state reset (RTL and routed
-  netlists), Vt mix, register file, scan (17 chains and the tile's) and idle
-  power pass; flat timing misses hold by 1.2 ps at FF into one tile
-  register. The top's scan check first stopped in Verilator's parallel
-  build and passed once commit ed4d899 had changed that build.
-- Run P27 (`runs/top_p27.rst`) is a clean `make signoff` at 5ffee21, which
-  holds the south pin step (6941c94), M8 at 5.4 um a net (f4937a3), the fix
-  stage's driver step (be9df7f) and 12 ps more hold margin at tile pins
-  (eddbd31). `rtu_tile` passes sign-off again (SIGNOFF PASS, 27 checks,
-  the same figures as P23). On the top, the extra margin put 361 delay
-  cells at tile pins, and the rerouting of their nets broke setup by
-  848.8 ps; commit 0db50d1 takes the margin out again. Its top sign-off
-  fails slack (-405.6 ps) and slew, and its IR drop now passes at 1.31%
-  (M8 at 5.4 um a net); the rest of that run had not reported.
-- Commit 9893b8c gives the south port nets that global routing moves into
-  the channels between the tiles (86 on P26 and P27) a straight guide up
-  M7; it was judged at global route and has not been routed in detail.
-  Commit 53966ba adds bench checks that catch three more mutants.
-  `signoff/pending` lists each open item with its cause.
-
-One RTL change was made after the freeze at commit 6f7ed99: a `keep`
-attribute that stops synthesis from merging the sixteen tile reset flops
-(specification, section 15.1). Both levels are about twice their planned
-cell counts (`runs/tile_size.rst`).
+`signoff/pending` lists each open item with its cause. No ECO scripts or
+patches of earlier layouts stand outside the build: every stage of P28 is
+made by `make` from the committed files. Both levels are
+about twice their planned cell counts (`runs/tile_size.rst`); the repaired
+top synthesizes to 40,799 cells (P13: 40,443).
 
 The table gives each target of the specification against the latest
-measured figure, with its run. P24's figures come from commit 236aa5b
+measured figure, with its run. The top's layout figures are of the RTL
+before the repair. P24's figures come from commit 236aa5b
 (its stages before the fix stage from P23, at 0e43e74 and b532e33); older
 runs were recorded at 7bedf74 (T7), 83f7613 (P13), e04e844 (P14) and
 9dcf183 (P17). Timing is at SS (0.63 V, 100 C) with 5% OCV derates and
@@ -83,7 +93,7 @@ model.
 | Sustained throughput | >= 16.0 tests per cycle | 15.9928 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff` coverage |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 with the slab-limit `arith` rays and the busy-slot `backpressure` beats; 26 of 30 before them; the five survivors are listed in the specification, section 15 | `signoff run --only bench,mutants,coverage` at 53966ba; P24 |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 on the repaired RTL; 27 of 30, 18 of 20 in a second draw (`--seed 2`); the survivors are listed in the specification, section 15 | `signoff run --only bench,mutants,coverage` at 15742fe |
 | Mutants, tile | 26 of 30, 14 of 20 | 30 of 30 (one proved equivalent, one set aside), 19 of 20 on the tile's own bench | `signoff run --only bench,mutants,coverage` at 53966ba |
 | Tile cells | about 25,000 | 48,974 (synthesis), 52,806 routed | T7 |
 | Top cells of its own | about 15,000 | 40,443 (synthesis), 51,615 routed | P13 |
