@@ -133,3 +133,49 @@ top on its own extraction of the detailed routes:
            changed                620 cells, 6,689 nets rerouted
            port guides            128 of 455 south port nets given straight guides
 
+The ECO's routing (the whole top from its global routes, 56,564 nets)
+ended at 0 router violations in one try, with no DRT-1231, at 01:11.
+
+6 Fix stage
+===========
+
+The fix's first round reads its own extraction of the ECO's routing:
+
+.. code-block:: text
+
+   fix 1   before                 setup -33.9 ps, hold +2.3 ps, 2 slew and capacitance misses
+           hold cells downsized   21 in 31 steps, setup -1.7 ps
+           slew repair            2 to 1 miss, 1 driver stepped up (wire11506 to BUFx8)
+           hold rounds            4 delay cells, none at tile input pins, hold +4.1 ps
+           after repair           setup +3.6 ps, hold +4.1 ps, 39 cells changed, 717 nets to route
+
+P27's first round began at -252.4 ps and put in 361 delay cells. The
+routing of those 717 nets stopped on DRT-1231 in each of its first six
+tries, every time at the scan-enable pin of a flop that the fix had not
+touched, on a different net each time:
+
+.. code-block:: text
+
+   try 2   u_result_drain/u_port/skid_data[65]/SE
+   try 3   u_request_queue/storage[169]/SE, quadrants[0].u_broadcast/tile_ld_ray[135]/SE
+   try 4   u_registers/nodes[20]/SE
+   try 5   u_scheduler/decision_mask[6]/SE
+   try 6   u_leaf_queue/storage[717]/SE, after its first pass (2,282 violations at 90%)
+   try 7   in its second pass at 02:33, 2,807 violations at 10%
+
+Each try destroys the wires of the nets named so far and routes again from
+the saved database, and the driver gives up after eight. The ECO's routing,
+which destroys every wire and keeps the global routes, met no DRT-1231 on
+this layout, as on P27's. A fix routing that falls back to that form after
+a DRT-1231 has not been tried.
+
+7 State at the end of this record
+=================================
+
+At 02:35 the fix's first routing was in its seventh try, and the second
+fix round, the final stage, the views, the top's ``signoff`` and the
+project's own checks had not run. The repaired top is therefore not signed
+off, and none of its routed timing, slew, IR-drop, DRC or LVS figures
+exists yet. The bench runs pass on the synthesized netlist
+(``signoff run --only gatesim``, every run from four starts); the routed
+netlist has not been simulated.
