@@ -37,8 +37,9 @@
 #                with its real input slew, falls under 20 ps;
 #             4. repairs setup (repair_timing, delay cells barred);
 #             legalizes the new and resized cells alone, destroys the wires
-#             of their nets and of their neighbours' signal nets, routes
-#             those globally, and saves ${FIX_PREFIX}_preroute.odb. With
+#             of their nets, of their neighbours' signal nets and of the
+#             scan-enable nets, routes those globally, and saves
+#             ${FIX_PREFIX}_preroute.odb. With
 #             nothing to fix it writes FIX_OUT itself.
 # The make rule then routes it with top_eco_route.tcl (ECO_ROUTE_PREFIX =
 # FIX_PREFIX), whose fill session writes FIX_OUT.
@@ -485,6 +486,29 @@ foreach other [dict values $beside] {
     dict set nets [$net getName] $net
   }
 }
+# The scan-enable nets are routed again whole. In run P28 the first round's
+# incremental detailed routing stopped on DRT-1231 (a pin without access
+# point) in six tries, each time at the SE pin of a scan flop 6 to 64 um from
+# the nearest changed cell, on a net whose wires it kept; each pin was
+# accessed once its own net's wires were destroyed, and the next try stopped
+# at another SE pin. In P28 there are 271 such nets with about 10,000 pins;
+# the functional modes hold scan enable constant.
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {![dict exists $nets [$net getName]]} {
+    incr scan_enable_nets
+  }
+  dict set nets [$net getName] $net
+}
+utl::info FLW 884 "top fix: $scan_enable_nets scan-enable nets added to the nets routed again"
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
