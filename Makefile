@@ -71,6 +71,7 @@ $(eval $(call content_stamp,eco,flow/scripts/eco.tcl))
 $(eval $(call content_stamp,top_eco,flow/scripts/eco.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_clock_tune.tcl \
                                     flow/scripts/top_port_guides.tcl flow/girasol_rtu/eco.mk))
 $(eval $(call content_stamp,top_fix,flow/scripts/top_fix.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_port_guides.tcl flow/girasol_rtu/eco.mk))
+$(eval $(call content_stamp,top_clock_eco,flow/scripts/top_clock_eco.tcl flow/scripts/top_fix.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_port_guides.tcl))
 $(eval $(call content_stamp,tile_views,flow/scripts/write_views.tcl))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/girasol_rtu/config.mk))
 $(eval $(call content_stamp,top_floorplan,$(TOP_FLOORPLAN_IN)))
@@ -239,13 +240,22 @@ $(TOP_RESULTS)/5_5_fix_done.odb: $(TOP_RESULTS)/5_4_eco_done.odb $(STAMPS)/top_f
 	  ECO_ROUTE_PREFIX=5_5_fix ECO_ROUTE_OUT=5_5_fix_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_fix_route run
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_fix_done.odb
+$(TOP_RESULTS)/5_6_fix_done.odb: $(TOP_RESULTS)/5_5_fix_done.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  FIX_PREFIX=5_6_fix FIX_IN=5_5_fix_done.odb FIX_OUT=5_route.odb \
+	  FIX_PREFIX=5_6_fix FIX_IN=5_5_fix_done.odb FIX_OUT=5_6_fix_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fix.tcl RUN_LOG_NAME_STEM=5_6_fix run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  ECO_ROUTE_PREFIX=5_6_fix ECO_ROUTE_OUT=5_route.odb \
+	  ECO_ROUTE_PREFIX=5_6_fix ECO_ROUTE_OUT=5_6_fix_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_6_fix_route run
+
+# The clock ECO (top_clock_eco.tcl: useful skew and clock-pin slew) on the
+# fix's routed database, and the routing of what it changed.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_fix_done.odb $(STAMPS)/top_clock_eco.md5
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_eco.tcl RUN_LOG_NAME_STEM=5_7_clock run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_ROUTE_PREFIX=5_7_clock ECO_ROUTE_OUT=5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_7_clock_route run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5

@@ -610,7 +610,56 @@ def capture_activity(work, top_netlist, level):
           + (f"; {sum(len(captures) for captures in tiles.values())} tile replays match the bench in every cycle"
              if level else ""))
     captures = {"workload": work / "workload.vcd", "idle": idle_vcd}
+    for vcd in [*captures.values(), *(path for paths in tiles.values() for path in paths.values())]:
+        rename_hash_codes(vcd)
     return captures, tiles
+
+
+def rename_hash_codes(vcd):
+    """Rename the identifier codes of a capture that begin with '#'.
+
+    OpenSTA's read_vcd takes a token that begins with '#' for a time, so the
+    vector or real value of such a code ('r1443.987 #K$' in the bench's
+    dump_end_ns) stopped it with 'stoll'. Every use of such a code is renamed,
+    in the declarations and in the value changes alike, to a code that the
+    capture does not use.
+    """
+    lines = vcd.read_text(encoding="latin-1").split("\n")
+    codes = set()
+    end = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["$var"]:
+            if len(words) < 5:
+                raise CheckFailure(f"{vcd}:{number + 1}: unparsed declaration {line!r}")
+            codes.add(words[3])
+        elif "$enddefinitions" in words:
+            end = number
+            break
+    if end is None:
+        raise CheckFailure(f"{vcd}: no $enddefinitions")
+    renamed = {}
+    for code in sorted(code for code in codes if code.startswith("#")):
+        candidate = "~~~~" + code
+        if candidate in codes:
+            raise CheckFailure(f"{vcd}: no free code for {code}")
+        renamed[code] = candidate
+    if not renamed:
+        return 0
+    for number, line in enumerate(lines):
+        if number < end:
+            words = line.split()
+            if words[:1] == ["$var"] and words[3] in renamed:
+                words[3] = renamed[words[3]]
+                lines[number] = line[:len(line) - len(line.lstrip())] + " ".join(words)
+        elif line[:1] in "bBrR":
+            value, _, code = line.partition(" ")
+            if code in renamed:
+                lines[number] = f"{value} {renamed[code]}"
+        elif line[:1] in "01xXzZ" and line[1:] in renamed:
+            lines[number] = line[0] + renamed[line[1:]]
+    vcd.write_text("\n".join(lines), encoding="latin-1")
+    return len(renamed)
 
 
 # ----------------------------------------------------------------------------
