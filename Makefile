@@ -250,12 +250,22 @@ $(TOP_RESULTS)/5_6_fix_done.odb: $(TOP_RESULTS)/5_5_fix_done.odb
 
 # The clock ECO (top_clock_eco.tcl: useful skew and clock-pin slew) on the
 # fix's routed database, and the routing of what it changed.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_fix_done.odb $(STAMPS)/top_clock_eco.md5
+$(TOP_RESULTS)/5_7_clock_done.odb: $(TOP_RESULTS)/5_6_fix_done.odb $(STAMPS)/top_clock_eco.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_eco.tcl RUN_LOG_NAME_STEM=5_7_clock run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  ECO_ROUTE_PREFIX=5_7_clock ECO_ROUTE_OUT=5_route.odb \
+	  ECO_ROUTE_PREFIX=5_7_clock ECO_ROUTE_OUT=5_7_clock_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_7_clock_route run
+
+# A third fix round (top_fix.tcl) on the clock ECO's routing: the clock nets
+# that it routed again move the arrival of their subtrees.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_7_clock_done.odb $(STAMPS)/top_fix.md5
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  FIX_PREFIX=5_8_fix FIX_IN=5_7_clock_done.odb FIX_OUT=5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fix.tcl RUN_LOG_NAME_STEM=5_8_fix run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_ROUTE_PREFIX=5_8_fix ECO_ROUTE_OUT=5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_8_fix_route run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5

@@ -50,7 +50,8 @@
 #             reason), routes those globally, and saves
 #             ${prefix}_preroute.odb.
 # The make rule then routes it with top_eco_route.tcl (ECO_ROUTE_PREFIX =
-# 5_7_clock), whose fill session writes 5_route.odb.
+# 5_7_clock), whose fill session writes 5_7_clock_done.odb, and a third fix
+# round (top_fix.tcl) follows. A stale 5_route.odb is removed here.
 set results  $::env(RESULTS_DIR)
 set prefix   5_7_clock
 set skew_in  5_6_fix_done.odb
