@@ -73,6 +73,9 @@ P28   rtu_tile        6_final      +15.5      0            +4.6      0          
 P28   girasol_rtu     5_1_grt      -10.9      -132         -70.5     0          n/a          n/a              top_p28.rst
 P28   girasol_rtu     5_4_eco      +0.6       0            +5.0      0          0 (router)   n/a              top_p28.rst
 P28   girasol_rtu     5_5_fix      -33.9      n/a          +2.3      0          n/a          n/a              top_p28.rst
+P28   girasol_rtu     5_6_fix      -54.3      n/a          +4.0      0          0 (router)   n/a              top_p28.rst
+P28   girasol_rtu     fix 2        -45.9      -273.8       +4.0      0          0 (signoff)  9,473            top_p28.rst
+P28   girasol_rtu     clock ECO    -9.7       -37.3        -12.9     0          n/a          n/a              top_p28.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -127,5 +130,9 @@ round (``runs/top_p27.rst``). P28 lays out the top again after the
 packet-control repair, from an empty build folder by ``make -j3 signoff`` at
 commit fabf595, whose layout 7a6471d rebuilds exactly; its 5_4_eco row is the
 ECO's own view before routing with the router's count after it, and its
-5_5_fix row the fix stage's extraction of the ECO's routing
-(``runs/top_p28.rst``).
+5_5_fix row the fix stage's extraction of the ECO's routing, and its
+5_6_fix row the second round's extraction of the first round's routing,
+both at dca53e6, which routes the scan-enable nets again in each round. Its
+"fix 2" row is ``signoff`` on the second round's database (drc, lvs and
+routing pass), its "clock ECO" row ``signoff`` on the database of
+``top_clock_eco.tcl`` (a23d70c), stopped after slack (``runs/top_p28.rst``).

@@ -149,33 +149,132 @@ The fix's first round reads its own extraction of the ECO's routing:
            hold rounds            4 delay cells, none at tile input pins, hold +4.1 ps
            after repair           setup +3.6 ps, hold +4.1 ps, 39 cells changed, 717 nets to route
 
-P27's first round began at -252.4 ps and put in 361 delay cells. The
-routing of those 717 nets stopped on DRT-1231 in each of its first six
-tries, every time at the scan-enable pin of a flop that the fix had not
-touched, on a different net each time:
+P27's first round began at -252.4 ps and put in 361 delay cells. At
+fabf595's fix stage the routing of those 717 nets stopped on DRT-1231 in each
+of its first six tries, every time at the scan-enable pin of a flop that the
+fix had not touched (6 to 64 um from the nearest changed cell), on a
+different net each time:
 
 .. code-block:: text
 
+   try 1   quadrants[2].u_broadcast/tile_node_planes[183]/SE
    try 2   u_result_drain/u_port/skid_data[65]/SE
    try 3   u_request_queue/storage[169]/SE, quadrants[0].u_broadcast/tile_ld_ray[135]/SE
    try 4   u_registers/nodes[20]/SE
    try 5   u_scheduler/decision_mask[6]/SE
    try 6   u_leaf_queue/storage[717]/SE, after its first pass (2,282 violations at 90%)
-   try 7   in its second pass at 02:33, 2,807 violations at 10%
+   try 7   in its second pass when the session ended
 
-Each try destroys the wires of the nets named so far and routes again from
-the saved database, and the driver gives up after eight. The ECO's routing,
-which destroys every wire and keeps the global routes, met no DRT-1231 on
-this layout, as on P27's. A fix routing that falls back to that form after
-a DRT-1231 has not been tried.
+Each pin was accessed once its own net's wires had been destroyed. Commit
+dca53e6 therefore destroys the wires of every scan-enable net in each fix
+round (258 and 270 nets, about 10,000 pins), and the stage was run again from
+the ECO's routed database:
 
-7 State at the end of this record
-=================================
+.. code-block:: text
 
-At 02:35 the fix's first routing was in its seventh try, and the second
-fix round, the final stage, the views, the top's ``signoff`` and the
-project's own checks had not run. The repaired top is therefore not signed
-off, and none of its routed timing, slew, IR-drop, DRC or LVS figures
-exists yet. The bench runs pass on the synthesized netlist
-(``signoff run --only gatesim``, every run from four starts); the routed
-netlist has not been simulated.
+   fix 1   as above; 975 nets to route, routed in one try in 36 min, 0 violations
+   fix 2   before                 setup -54.3 ps, hold +4.0 ps, 6 slew and capacitance misses
+           slew repair            6 to 1 miss, 1 buffer (wire19526, BUFx6f)
+           after repair           setup +3.3 ps, hold +4.0 ps (the new nets without wires)
+           routing                434 nets, one try, 0 violations
+
+The -54.3 ps of the second round is the synchronous reset: the first round
+had stepped up wire5684 (BUFx6f to BUFx12f) on net1213, a BUFx16f's net of
+12 loads across 107 x 76 um of the spine, and that net's new route gave 394
+to 418 ps of slew at its far pins and 126.8 ps of wire delay to wire1210.
+
+7 Sign-off after the fix rounds
+===============================
+
+``signoff`` on the second round's database (build at dca53e6, 04:23 to
+05:38, drc most of it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL girasol_rtu: 25 passed; failed: slack, clocks; open: electrical, goals
+   slack        setup -45.9 ps at SS, 14 of 38,720 endpoints, all launched by
+                u_reset_sync/stage[1]; hold passes (+4.0 ps)
+   clocks       7 of 9,570 register clock pins over 60 ps at TT: 83.3 ps at
+                u_ray_loader/load_ray[0], 62.9 to 66.7 ps at six reg_clk flops
+   electrical   1 slew pin at each corner: wire2621/A 341.6 ps at SS (limit 320)
+   goals        bench_tests_per_cycle 15.993 (pending)
+   passed       lock, size, placement, structure, coverage, equiv, crossings,
+                design, bench (16 of 16), grid, parasitics, corners, macros,
+                gatesim (24 of 24, the routed netlist), power (317.9 mW), rtl,
+                mutants, ir (1.31% VDD, 1.27% VSS, estimate), lvs, routing,
+                constrained, exceptions, sdc, drc, levels
+
+The project's own checks on the same netlists: fourstate, vt (1.2% SLVT),
+regfile and scan pass; flat timing fails on the same reset paths (setup
+-45.9 ps at slow, hold +4.0 ps at fast, +7.4 ps into the tiles; P24 read
+-1.2 ps); idle power stopped in OpenSTA's ``read_vcd`` with "stoll": the
+bench's identifier code ``#K$`` (a real, ``dump_end_ns``) is read as a time.
+Commit a23d70c renames such codes in the captures.
+
+The reset path: stage[1]'s clock arrives at 762.7 ps on the east register
+tree, the worst endpoint (``u_tile_clocks/enable[8]``) captures at 665.2 ps
+on the west tree, and the reset crosses about 100 um of the spine. The
+register had +668.4 ps of setup slack at its D pin (SS) and +70.2 ps of hold
+slack (FF) on the paths that it launches. The slow clock pins: load_ray[0]
+sits on a level-4 net (clkbuf_4_0__f_clk_regs_2) that also drives seven leaf
+buffers, whose inputs read 73 to 90 ps at SS against 45 ps at the driver, a
+resistive route; the six reg_clk flops share a BUFx8 leaf of 13 pins over
+44 um. Net2621, at the electrical miss, runs from wire2622 (BUFx24, the
+largest buffer) 81 um along the spine's first row to wire2621 with an 80 um
+branch north, 46.6 fF and 6.05 kohm in the SS extraction.
+
+8 Clock ECO
+===========
+
+``top_clock_eco.tcl`` (a23d70c) runs after the fix rounds, on the second
+round's routed database and its own extraction:
+
+.. code-block:: text
+
+   skew     u_reset_sync/stage[1] to skew_buf_0 (BUFx4) on clknet_2_2_0_clk_regs_4,
+            one level above its leaf's driver; its launch setup -45.9 to +27.0 ps,
+            launch hold +70.2 to +32.8 ps, new connections without wires
+   slew     u_ray_loader/load_ray[0] down to clknet_leaf_158_clk_regs_2 (5.0 um away);
+            six reg_clk pins to clock_split_0 (BUFx8) on clknet_2_3_0_reg_clk
+   after    setup +3.5 ps, hold +4.0 ps, no delay cell needed
+   routing  473 nets (271 scan-enable), one try
+
+Two probes on the same database shaped the slew part. Splitting
+load_ray[0] off its level-4 net onto a buffer on the level-2 net clocked it
+earlier: hold -7.1 ps on its scan path into
+``quadrants[0].u_broadcast/tile_node_origin[5]/SI``, and with a delay cell
+there the worst setup read -14.5 ps (that path was not read). A register on a net that also drives leaf buffers now moves down
+to the nearest leaf instead, which clocks it later (setup +32.9 ps into it
+at SS, hold +50.5 ps at D and +41.6 ps at SI at FF before the move).
+
+``signoff`` on the clock ECO's database (06:23 to 06:37, stopped there once
+slack had failed, before drc, lvs, ir, clocks and the own checks):
+
+.. code-block:: text
+
+   slack        FAIL: setup -9.7 ps at SS, 8 endpoints, ray_data[3] to
+                u_ray_loader/load_ray[3] and its neighbours; hold -3.5 ps at TT
+                (4 endpoints) and -12.9 ps at FF (30), scan paths inside
+                u_result_drain such as buffer[47] to buffer[500]/SI
+   electrical   open: wire2621/A 341.6 ps at SS, as before
+   passed       lock, size, placement, structure, design, coverage, equiv,
+                crossings, grid, bench (16 of 16), macros, gatesim (24 of 24),
+                parasitics, corners, rtl, power
+
+The reset paths now pass. Rerouting clknet_4_0__leaf_clk_regs_2, which lost
+load_ray[0], took the resistive route away: the seven leaf buffers under it,
+and the ray loader's port registers on them, are now clocked earlier
+(clkbuf_4_0__f_clk_regs_2 at 617.0 ps at SS, leaf_158 at 662.3 ps), and the
+ray_data input budgets, which count from the register nearest the mean
+(754.7 ps), lose setup. Each port path carries two HB4xp67 hold cells from
+the earlier stages (94.5 and 85.8 ps at SS on ray_data[3]). The hold misses
+lie on the subtrees of clknet_2_2_0_clk_regs_4, the net that the skew
+buffer joined and that was routed again.
+
+9 Third fix round
+=================
+
+Commit 5c0068d runs the fix (``top_fix.tcl``) a third time, on the clock
+ECO's routing: its first step steps hold cells down on paths that miss
+setup while their endpoints keep the hold margin, and its third puts delay
+cells in front of hold misses.

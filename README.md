@@ -24,14 +24,22 @@ earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
 
 - Run P28 (`runs/top_p28.rst`) lays out the repaired top, from a clean
   `make -j3 signoff` in an empty build folder at fabf595, whose layout
-  7a6471d rebuilds exactly (section 3 of the record). `rtu_tile` passes
-  sign-off again (SIGNOFF PASS, 27 checks, P23's figures). The top had
-  reached its fix stage when this was written, and has not been through
-  `signoff`, so every top figure in the table below except the bench,
-  mutants and coverage comes from layouts of the RTL before the repair.
-- On P28's synthesized netlist, `signoff run --only gatesim` passes every
-  bench run, the three new ones included, from three random starts and from
-  all ones; the routed netlist has not been simulated.
+  7a6471d rebuilds exactly (section 3 of the record); its stages from the
+  fix on were run again at dca53e6, a23d70c and 5c0068d. `rtu_tile` passes
+  sign-off again (SIGNOFF PASS, 27 checks, P23's figures).
+- After the second fix round the top went through all of `signoff`:
+  SIGNOFF FAIL, with setup -45.9 ps at SS on 14 paths from the reset
+  synchronizer, 7 register clock pins over 60 ps at TT, one slew pin over
+  320 ps (open in `signoff/pending`) and the throughput goal open; drc, lvs,
+  routing, IR drop (1.31% VDD, 1.27% VSS, estimate), equivalence, crossings,
+  gate simulation of the routed netlist (24 of 24), power and the rest
+  pass. Flat timing read hold +4.0 ps at fast (P24: -1.2 ps).
+- The clock ECO (`flow/scripts/top_clock_eco.tcl`) then moved the reset
+  synchronizer's second stage one level up its clock tree and the slow clock
+  pins to other leaves. On its database `signoff` passed the reset paths and
+  left setup -9.7 ps at `ray_data` port captures and hold -12.9 ps at FF on
+  scan paths in `u_result_drain`, both from the clock nets that it routed
+  again; a third fix round follows it (section 9 of the record).
 - At 7a6471d the top bench passes 16 of 16 items, mutants catch 29 of 30
   (17 of 20 in control logic), and coverage is 100% of lines and branches.
   A second draw (`--seed 2`) catches 27 of 30. The survivors of both draws
@@ -40,8 +48,8 @@ earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
   --release` on run P24's databases at commit 236aa5b, from the RTL before
   the repair: `rtu_tile` passes and `girasol_rtu` fails on IR drop, slew and
   the throughput goal, so the block is not released.
-- P24 (`runs/top_p24.rst`) is the last top that went through all of
-  `signoff`: SIGNOFF FAIL, with slack, drc, lvs, routing, clocks, equiv,
+- P24 (`runs/top_p24.rst`) is the last layout of the RTL before the repair
+  that went through all of `signoff`: SIGNOFF FAIL, with slack, drc, lvs, routing, clocks, equiv,
   crossings, gate simulation and power passing, IR drop failing at 2.11%,
   9 slew pins over 320 ps at SS and the throughput goal open. Its own
   checks pass except flat timing (hold -1.2 ps at FF into one tile
