@@ -298,8 +298,8 @@ include flow/handoff.mk
 handoff: $(HANDOFF_DIR)/manifest.csv
 
 # Each level is judged once it is built: under make -j3 the tile's sign-off
-# runs while the top is still routed, and the top's runs beside the hand-off
-# views and the own checks (it reads the level's results, not the views).
+# runs while the top is still routed (the top's waits for it), and the
+# top's runs beside the hand-off views and the own checks (it reads the level's results, not the views).
 # Every step runs and writes its exit status, and the target fails if any of
 # them failed. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS      ?=
@@ -311,7 +311,11 @@ signoff-tile: $(TILE_RESULTS)/6_final.gds
 	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/rtu_tile
 	@$(SIGNOFF) run signoff/rtu_tile.toml -j $(TILE_SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/rtu_tile
 
-signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_RESULTS)/rtu_tile_typical.lib
+# The top's check 'levels' reads the tile's own run, which empties its
+# folder when it starts: the top is judged after the tile. In run P28 the
+# two ran side by side and levels failed ('no run of its own has judged
+# this GDS'); run alone afterwards on the same GDS, it passed.
+signoff-top: $(TOP_RESULTS)/6_final.gds $(TILE_RESULTS)/rtu_tile_typical.lib signoff-tile
 	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/girasol_rtu
 	@$(SIGNOFF) run signoff/girasol_rtu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/girasol_rtu
 

@@ -76,6 +76,7 @@ P28   girasol_rtu     5_5_fix      -33.9      n/a          +2.3      0          
 P28   girasol_rtu     5_6_fix      -54.3      n/a          +4.0      0          0 (router)   n/a              top_p28.rst
 P28   girasol_rtu     fix 2        -45.9      -273.8       +4.0      0          0 (signoff)  9,473            top_p28.rst
 P28   girasol_rtu     clock ECO    -9.7       -37.3        -12.9     0          n/a          n/a              top_p28.rst
+P28   girasol_rtu     6_final      +3.5       0            +2.8      0          0 (signoff)  n/a              top_p28.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -135,4 +136,5 @@ ECO's own view before routing with the router's count after it, and its
 both at dca53e6, which routes the scan-enable nets again in each round. Its
 "fix 2" row is ``signoff`` on the second round's database (drc, lvs and
 routing pass), its "clock ECO" row ``signoff`` on the database of
-``top_clock_eco.tcl`` (a23d70c), stopped after slack (``runs/top_p28.rst``).
+``top_clock_eco.tcl`` (a23d70c), stopped after slack, and its 6_final row
+``signoff`` after the third fix round (5c0068d) (``runs/top_p28.rst``).

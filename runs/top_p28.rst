@@ -82,7 +82,14 @@ folder.
                 global route and its setup repair     31 min, 0 overflow
                 detailed route (14 threads)           56 min, 33,585 to 0
                 ECO repair session                    00:12 to 00:16
-                ECO routing, whole top (14 threads)   from 00:16
+                ECO routing, whole top (14 threads)   00:16 to 01:11
+                fix 1 (dca53e6), repair and routing   02:53 to 03:35
+                fix 2, repair and routing             03:36 to 04:16
+                final stage                           04:16 to 04:23
+                sign-off after fix 2                  04:23 to 05:38 (drc 75 min)
+                clock ECO (a23d70c)                   05:20 to 06:12
+                fix 3 (5c0068d)                       06:37 to 07:19
+                final stage                           07:20 to 07:28
 
 Commit 7a6471d writes the drain's end-order rows in a form that Icarus
 accepts, for the four-state reset check. Synthesis of that text gives a
@@ -278,3 +285,71 @@ Commit 5c0068d runs the fix (``top_fix.tcl``) a third time, on the clock
 ECO's routing: its first step steps hold cells down on paths that miss
 setup while their endpoints keep the hold margin, and its third puts delay
 cells in front of hold misses.
+
+.. code-block:: text
+
+   fix 3   before                 setup -9.3 ps, hold -12.9 ps, 1 slew and capacitance miss
+           hold cells downsized   10 in 10 steps, setup -1.8 ps
+           slew repair            1 to 1 miss (wire2621/A), no driver to step up
+           hold rounds            56 delay cells, none at tile input pins, hold +3.2 ps
+           after repair           setup +3.3 ps, hold +3.2 ps (new nets without wires)
+           routing                1,699 nets (249 scan-enable), one try, 0 violations, 06:42 to 07:19
+
+10 Sign-off after the third fix round
+=====================================
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` at 5c0068d on the third round's
+database, from 07:20 (the top's ``signoff`` from about 07:28):
+
+.. code-block:: text
+
+   slack        PASS 36 of 36: setup +3.5 ps at SS (func), hold +2.8 ps at FF
+                (func and shift), +10.3 ps at TT, +18.0 ps at SS
+   clocks       PASS 16 of 16 (register clock pins within 60 ps at TT, port
+                registers within 45.45 ps of their mean)
+   electrical   open: wire2621/A 341.7 ps at SS, 339.4 ps at TT, 340.4 ps at FF
+   ir           PASS: 1.27% on VDD, 1.25% on VSS (estimate; see below)
+   passed       lock, size, placement, structure, coverage, equiv, crossings,
+                design, bench (16 of 16), grid, parasitics, corners, macros,
+                gatesim (24 of 24, the routed netlist), power, rtl, mutants,
+                lvs, exceptions, constrained, sdc, routing
+   drc          PASS (3,019 s)
+   levels       FAIL: "rtu_tile: no run of its own has judged this GDS"
+   goals        open: bench_tests_per_cycle 15.993
+   verdict      SIGNOFF FAIL girasol_rtu: 26 passed; failed: levels; open:
+                electrical, goals
+   rtu_tile     SIGNOFF PASS, 27 checks
+
+The tile's own sign-off ran beside the top's in this build (only the top's
+stages had been redone), and a run empties its folder when it starts, so
+the top's ``levels`` found no judged tile. ``signoff run
+signoff/girasol_rtu.toml --only levels --out <own folder>`` on the same GDS
+afterwards, with the tile's run in place: PASS, 1 of 1. The Makefile now
+judges the top after the tile (``signoff-top`` depends on
+``signoff-tile``); that order has not been through a whole build.
+
+The same race touched ``power``: this run's note reads "the power of
+rtu_tile, fakeram_256x64 is only what Liberty and power.macro_mw state",
+where the run after the second fix round read "each rtu_tile counts with
+the 17.25 mW of its own run", and its figure is 41.9 mW against 317.9 mW
+there (``runs/signoff.csv`` holds this run's figures). Its IR drop, 1.27%
+on VDD and 1.25% on VSS, may leave out the tiles' current as well; the
+second round's 1.31% and 1.27% count it. Neither was run again.
+
+The project's own checks on the routed netlists: fourstate (RTL and
+netlists), vt (girasol_rtu 1.2% SLVT), regfile (+142.8 ps) and scan (17
+chains, 89,186 of 89,186 flops, and the tile's chain of 4,976) pass; the
+timing-model check passes (6 models, 19,332 arcs, worst difference -9.70
+ps, clock to output of girasol_rtu at FF).
+
+The idle-power check now reads its captures (a23d70c renames 420 codes
+that begin with '#' in the idle capture) and fails: idle 28.50 mW is 9.6%
+of the full load's 297.07 mW (limit 15%; 10.5% with the stack SRAM,
+estimate), but it finds one root clock gate passing the clock in the idle
+capture, ``u_tile_clocks/gates[7].u_clock_gate/u_icg``, at a density of
+2.41e6 per second (one transition in the 400 ns capture; 2.20373e9 in the
+workload capture against 2.20253e9 at the other fifteen gates). The idle
+capture holds that gate's ENA and GCLK at 0 from its first time stamp to
+its end, and the bench's tile records show no clock edge at any tile in the
+idle window, so the activity is not in the capture; where OpenSTA takes it
+from was not found. The same result came from the clock ECO's netlist.

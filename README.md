@@ -10,7 +10,7 @@ control, the 256x64 stack SRAM and the leaf, update, ray, result and register
 ports. The design is ASAP7 SystemVerilog, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top (run P23): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p23_route.png)
+![Routed top (run P28, after the third fix round): sixteen tiles about the 84 um spine, stack SRAM at the centre](runs/girasol_rtu_p28_route.png)
 
 ## Status
 
@@ -39,7 +39,17 @@ earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
   pins to other leaves. On its database `signoff` passed the reset paths and
   left setup -9.7 ps at `ray_data` port captures and hold -12.9 ps at FF on
   scan paths in `u_result_drain`, both from the clock nets that it routed
-  again; a third fix round follows it (section 9 of the record).
+  again.
+- After a third fix round (5c0068d: 10 hold cells stepped down, 56 delay
+  cells) the top's `signoff` passes slack (setup +3.5 ps at SS, hold
+  +2.8 ps at FF), clocks, drc, lvs, routing, gate simulation of the routed
+  netlist and the rest; slew (one internal pin at 341.7 ps) and the
+  throughput goal stay open in `signoff/pending`, so the top is not signed
+  off. Its `levels` check failed because the tile's own run was redone
+  beside it, and passed when run again alone on the same GDS; the same race
+  left the tiles' power out of that run's power figure (section 10 of the
+  record). The own idle-power check fails on a clock-gate activity that its
+  capture does not hold (cause not found).
 - At 7a6471d the top bench passes 16 of 16 items, mutants catch 29 of 30
   (17 of 20 in control logic), and coverage is 100% of lines and branches.
   A second draw (`--seed 2`) catches 27 of 30. The survivors of both draws
@@ -75,8 +85,9 @@ about twice their planned cell counts (`runs/tile_size.rst`); the repaired
 top synthesizes to 40,799 cells (P13: 40,443).
 
 The table gives each target of the specification against the latest
-measured figure, with its run. The top's layout figures are of the RTL
-before the repair. P24's figures come from commit 236aa5b
+measured figure, with its run. P28's top figures are of the layout after
+its third fix round (5c0068d); P24's figures, of the RTL before the repair,
+come from commit 236aa5b
 (its stages before the fix stage from P23, at 0e43e74 and b532e33); older
 runs were recorded at 7bedf74 (T7), 83f7613 (P13), e04e844 (P14) and
 9dcf183 (P17). Timing is at SS (0.63 V, 100 C) with 5% OCV derates and
@@ -88,15 +99,15 @@ model.
 | --- | --- | --- | --- |
 | Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19, P23 |
 | Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19, P23 |
-| Compute clock at SS, top | 909 ps, WNS >= 0 | +4.5 ps (`signoff`, both modes, every corner); P22: -105.2 ps, P21: -58.3 ps | P23, P24 |
-| Hold, top | >= 0 | +3.2 ps at FF (`signoff`); P21: -3.5 ps | P23, P24 |
-| Slew, capacitance, top | no pin over | 9 slew pins at SS (worst 405.0 ps, `ray_data[200]` port wire), 2 at TT, 1 at FF, no capacitance pin | P23, P24 |
-| Clock-pin slew | <= 60 ps at TT | `signoff` clocks pass; 59.8 ps at P21 | P23, P21 |
-| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top within sign-off's 45.45 ps (`signoff` clocks pass); P21: 38.5 ps, over the 30 ps plan | T7, P23, P21 |
+| Compute clock at SS, top | 909 ps, WNS >= 0 | +3.5 ps (`signoff`, both modes, every corner); after the second fix round -45.9 ps; P24: +4.5 ps | P28 |
+| Hold, top | >= 0 | +2.8 ps at FF (`signoff`); P24: +3.2 ps | P28 |
+| Slew, capacitance, top | no pin over | 1 slew pin at each corner (`wire2621/A`, 341.7 ps at SS, an internal net of 46.6 fF), no capacitance pin; P24: 9 pins at SS | P28 |
+| Clock-pin slew | <= 60 ps at TT | `signoff` clocks pass; after the second fix round 7 pins over, worst 83.3 ps | P28 |
+| Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top within sign-off's 45.45 ps (`signoff` clocks pass); P21: 38.5 ps, over the 30 ps plan | T7, P28, P21 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
-| Global-route overflow | 0 | tile 0, top 0 | T7, P23 |
+| Global-route overflow | 0 | tile 0, top 0 | T7, P28 |
 | DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: drc, lvs and routing pass (`signoff`) | T7, P23, P24 |
-| Static IR drop | <= 3% (1% tile, 2% top) | tile 0.14%; top 1.31% on VDD and 1.27% on VSS (`signoff` ir, each tile at 17.25 mW, estimate); P24: 2.11% | P27, P24 |
+| Static IR drop | <= 3% (1% tile, 2% top) | tile 0.14%; top 1.31% on VDD and 1.27% on VSS after the second fix round (`signoff` ir, each tile at 17.25 mW, estimate); the last run's 1.27% and 1.25% may leave out the tiles' power (`runs/top_p28.rst`, section 10); P24: 2.11% | P27, P28 |
 | Outline | tile <= 11,100 um2, top <= 254,200 um2 | 11,083 um2 (85.7 x 129.3 um), 254,113 um2 (737.6 x 344.5 um) | T7, P13 |
 | Sustained throughput | >= 16.0 tests per cycle | 15.9928 | B1, `signoff` bench |
 | Node acceptance to next request | <= 20 cycles | 18 cycles on every node | bench `workload` |
@@ -106,11 +117,11 @@ model.
 | Tile cells | about 25,000 | 48,974 (synthesis), 52,806 routed | T7 |
 | Top cells of its own | about 15,000 | 40,443 (synthesis), 51,615 routed | P13 |
 | Tile utilization | 58% | 58.0% at the outline, 62% routed | T7 |
-| SLVT share | <= 25% of cells | tile 0.3%, top 1.2%, block 0.3% (fill, decap and taps left out) | P24, `make check-vt` |
+| SLVT share | <= 25% of cells | tile 0.3%, top 1.2%, block 0.3% (fill, decap and taps left out) | P28, `make check-vt` |
 | Register file | reported | 1,263.3 um2 in synthesis, 1,779.5 um2 routed; worst read path +142.8 ps at SS, propagated clocks and SPEF (R1, `read_slot_q[1]` to `inverse[75]`) | P24, `make check-regfile` |
-| Idle power | <= 15% of full load | 9.5% (28.34 of 296.87 mW, standard cells at TT; 10.5% with the stack SRAM, estimate; split in `runs/power.rst`) | P24, `make check-idle-power` |
-| Scan shift | every chain | tile: 1 chain of 4,976 flops passes; top: 17 chains, 89,118 of 89,118 flops pass (by hand, with the check of ed4d899) | P24, `make check-scan` |
-| Four-state reset | no unknown control output | RTL and the routed top and tile netlists pass (netlists by hand) | P24, `make check-fourstate` |
+| Idle power | <= 15% of full load | 9.6% (28.50 of 297.07 mW, standard cells at TT; 10.5% with the stack SRAM, estimate); the check fails: it reads 2.41e6 transitions per second at the output of root clock gate 7 in the idle capture, where the capture holds that gate's ENA and GCLK at 0 (cause not found, `runs/top_p28.rst`, section 10) | P28, `make check-idle-power` |
+| Scan shift | every chain | tile: 1 chain of 4,976 flops passes; top: 17 chains, 89,186 of 89,186 flops pass | P28, `make check-scan` |
+| Four-state reset | no unknown control output | RTL and the routed top and tile netlists pass | P28, `make check-fourstate` |
 | Flat timing | passes | fails: setup +2.5 ps at SS, hold -1.2 ps at FF on one endpoint into `tiles[11]` (`runs/top_p24.rst`, section 6); P13: -23.9 ps into the tiles | P24, `make check-flat-timing` |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided
