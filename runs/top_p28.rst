@@ -340,7 +340,10 @@ The project's own checks on the routed netlists: fourstate (RTL and
 netlists), vt (girasol_rtu 1.2% SLVT), regfile (+142.8 ps) and scan (17
 chains, 89,186 of 89,186 flops, and the tile's chain of 4,976) pass; the
 timing-model check passes (6 models, 19,332 arcs, worst difference -9.70
-ps, clock to output of girasol_rtu at FF).
+ps, clock to output of girasol_rtu at FF). Flat timing of both netlists
+passes: setup +4.4 ps at slow, hold +2.8 ps at fast, +7.3 ps into the tiles
+and +5.9 ps out of them (SRAM paths +296.9 and +5.9 ps, estimates); P24
+read -1.2 ps into a tile, and its pending row is removed.
 
 The idle-power check now reads its captures (a23d70c renames 420 codes
 that begin with '#' in the idle capture) and fails: idle 28.50 mW is 9.6%

@@ -48,7 +48,8 @@ earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
   off. Its `levels` check failed because the tile's own run was redone
   beside it, and passed when run again alone on the same GDS; the same race
   left the tiles' power out of that run's power figure (section 10 of the
-  record). The own idle-power check fails on a clock-gate activity that its
+  record). Of the project's own checks, flat timing now passes (hold +2.8 ps
+  at FF, +7.3 ps into the tiles); the idle-power check fails on a clock-gate activity that its
   capture does not hold (cause not found).
 - At 7a6471d the top bench passes 16 of 16 items, mutants catch 29 of 30
   (17 of 20 in control logic), and coverage is 100% of lines and branches.
@@ -122,7 +123,7 @@ model.
 | Idle power | <= 15% of full load | 9.6% (28.50 of 297.07 mW, standard cells at TT; 10.5% with the stack SRAM, estimate); the check fails: it reads 2.41e6 transitions per second at the output of root clock gate 7 in the idle capture, where the capture holds that gate's ENA and GCLK at 0 (cause not found, `runs/top_p28.rst`, section 10) | P28, `make check-idle-power` |
 | Scan shift | every chain | tile: 1 chain of 4,976 flops passes; top: 17 chains, 89,186 of 89,186 flops pass | P28, `make check-scan` |
 | Four-state reset | no unknown control output | RTL and the routed top and tile netlists pass | P28, `make check-fourstate` |
-| Flat timing | passes | fails: setup +2.5 ps at SS, hold -1.2 ps at FF on one endpoint into `tiles[11]` (`runs/top_p24.rst`, section 6); P13: -23.9 ps into the tiles | P24, `make check-flat-timing` |
+| Flat timing | passes | passes: setup +4.4 ps at SS, hold +2.8 ps at FF (+7.3 ps into the tiles, SRAM paths estimates); P24: hold -1.2 ps into `tiles[11]` | P28, `make check-flat-timing` |
 
 Runs are listed in `runs/runs.rst`, with a record for each run that decided
 something.
