@@ -48,9 +48,9 @@ earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
   off. Its `levels` check failed because the tile's own run was redone
   beside it, and passed when run again alone on the same GDS; the same race
   left the tiles' power out of that run's power figure (section 10 of the
-  record). Of the project's own checks, flat timing now passes (hold +2.8 ps
-  at FF, +7.3 ps into the tiles); the idle-power check fails on a clock-gate activity that its
-  capture does not hold (cause not found).
+  record). Of the project's own checks, flat timing now passes (hold
+  +2.8 ps at FF, +7.3 ps into the tiles); the idle-power check fails on a
+  clock-gate activity that its capture does not hold (cause not found).
 - At 7a6471d the top bench passes 16 of 16 items, mutants catch 29 of 30
   (17 of 20 in control logic), and coverage is 100% of lines and branches.
   A second draw (`--seed 2`) catches 27 of 30. The survivors of both draws
