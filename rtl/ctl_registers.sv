@@ -13,6 +13,7 @@ module ctl_registers #(
   input  logic [15:0]        request_address,
   input  logic [31:0]        request_data,
   output logic               acknowledge,
+  output logic               interrupted,
   output logic [31:0]        acknowledge_data,
 
   // events
@@ -71,7 +72,17 @@ module ctl_registers #(
     request_seen <= request_sync;
   end
 
-  assign start = request_sync & request_seen & ~acknowledge & ~access_valid & ~rst;
+  // A request met by a clk reset is flagged and not performed until the port
+  // has dropped it, so an access cut by a reset is performed once, after it.
+  always_ff @(posedge clk) begin
+    if (~request_sync) begin
+      interrupted <= 1'b0;
+    end else if (rst) begin
+      interrupted <= 1'b1;
+    end
+  end
+
+  assign start = request_sync & request_seen & ~acknowledge & ~access_valid & ~interrupted & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -172,6 +172,7 @@ module girasol_rtu #(
   logic [15:0]              request_address;
   logic [31:0]              request_data;
   logic                     acknowledge;
+  logic                     interrupted;
   logic [31:0]              acknowledge_data;
 
   logic [3:0][3:0]          gather_hits;
@@ -454,6 +455,8 @@ module girasol_rtu #(
   ctl_reg_port u_reg_port (
     .reg_clk          (reg_clk),
     .reg_rst          (reg_rst),
+    .clk_rst_n        (rst_n | test_mode),
+    .clk_rst          (rst),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -465,6 +468,7 @@ module girasol_rtu #(
     .request_address  (request_address),
     .request_data     (request_data),
     .acknowledge      (acknowledge),
+    .interrupted      (interrupted),
     .acknowledge_data (acknowledge_data)
   );
 
@@ -478,6 +482,7 @@ module girasol_rtu #(
     .request_address   (request_address),
     .request_data      (request_data),
     .acknowledge       (acknowledge),
+    .interrupted       (interrupted),
     .acknowledge_data  (acknowledge_data),
     .overflow_event    (overflow_valid),
     .update_drop_event (update_drop),

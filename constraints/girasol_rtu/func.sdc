@@ -117,8 +117,9 @@ set_output_delay {*}$register -min 0    $register_outputs
 set_input_delay -clock clk     0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
-# rst_n is asynchronous and feeds only the first stage of the clk reset
-# synchronizer, so it is bounded to one clk period and has no hold check.
+# rst_n is asynchronous. It feeds the first stage of the clk reset
+# synchronizer and the register port's acknowledge flop, which samples it
+# directly, so it is bounded to one clk period and has no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -137,8 +138,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# clk to reg_clk ends at the acknowledge synchronizer, or at the read-data
-# registers that load only under the synchronized acknowledge, while the clk
-# half holds the data stable. One clk period bounds their skew.
+# clk to reg_clk ends at the acknowledge and flag synchronizers, at the
+# read-data registers that load only under the synchronized acknowledge while
+# the clk half holds the data stable, or at the acknowledge flop, which samples
+# the clk reset and the flag directly. One clk period bounds their skew.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -71,8 +71,9 @@ set_output_delay {*}$register -min 0    $register_outputs
 # Reset pins
 # ----------------------------------------------------------------------------
 # rst_n and reg_rst_n are asynchronous, held inactive while shifting, and
-# test_mode keeps both internal resets inactive. Each feeds only the first
-# stage of its reset synchronizer, so, as in the functional mode, each is
+# test_mode keeps both internal resets inactive. Each feeds the first stage of
+# its reset synchronizer, and rst_n also the register port's acknowledge flop
+# through a gate that test_mode holds, so, as in the functional mode, each is
 # bounded to one period and has no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
