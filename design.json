@@ -55,6 +55,8 @@
       "+test=overflow,regmap",
       "+test=updates",
       "+test=reset_clk,reset_reg,reset_bypass",
+      "+test=reset_access,reset_request",
+      "+test=reset_access,reset_request +reg_period_ns=5.161",
       "+test=backpressure +seed=2",
       "+test=updates +seed=2",
       "+test=drain_order,drain_ties",

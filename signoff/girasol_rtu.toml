@@ -99,6 +99,12 @@ reason = "reserved fields of the node word ([127:120] and [511:480]), ignored by
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "u_reset_sync.stage", "u_registers.interrupted"]
+to     = ["u_reg_port.reg_ack"]
+reason = "the register acknowledge flop samples the rst_n pin, the clk reset and the interrupted flag directly, so that reg_ack never rises after a clk reset has met the access; a blocked edge only delays reg_ack, and the flop has a full reg_clk period to settle before the requester or the port logic reads it (specification 9.5)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_sync.stage"]
@@ -112,8 +118,8 @@ reason = "asynchronous reset pin through the reg_clk two-flop reset synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.request", "u_registers.acknowledge"]
-reason = "register-port request and acknowledge levels, each through a two-flop synchronizer in the other domain"
+from   = ["u_reg_port.request", "u_registers.acknowledge", "u_registers.interrupted"]
+reason = "register-port request, acknowledge and interrupted levels, each through a two-flop synchronizer in the other domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -37,12 +37,16 @@ module girasol_rtu_tb;
     end
   end
 
-  // reg_clk runs at 4.0 ns with a phase unrelated to clk
+  // reg_clk runs at 4.0 ns unless told, with a phase unrelated to clk
+  real reg_period_ns;
+
   initial begin
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_period_ns = 4.0;
     #(1.373);
     forever begin
-      #(2.0) reg_clk = 1'b1;
-      #(2.0) reg_clk = 1'b0;
+      #(reg_period_ns / 2.0) reg_clk = 1'b1;
+      #(reg_period_ns / 2.0) reg_clk = 1'b0;
     end
   end
 
@@ -88,6 +92,13 @@ module girasol_rtu_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
+  // register pins taken from the test instead of the requester
+  logic         pins_forced  = 1'b0;
+  logic         forced_req   = 1'b0;
+  logic         forced_we    = 1'b0;
+  logic [15:0]  forced_addr  = '0;
+  logic [31:0]  forced_wdata = '0;
+
   girasol_rtu dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -120,10 +131,10 @@ module girasol_rtu_tb;
     .res_beat     (res_beat),
     .res_slot     (res_slot),
     .res_overflow (res_overflow),
-    .reg_req      (reg_req),
-    .reg_we       (reg_we),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
+    .reg_req      (pins_forced ? forced_req   : reg_req),
+    .reg_we       (pins_forced ? forced_we    : reg_we),
+    .reg_addr     (pins_forced ? forced_addr  : reg_addr),
+    .reg_wdata    (pins_forced ? forced_wdata : reg_wdata),
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata)
   );
@@ -1338,6 +1349,12 @@ module girasol_rtu_tb;
       "late_update": begin
         case_name = "late_update";
       end
+      "reset_access": begin
+        case_name = "exact";
+      end
+      "reset_request": begin
+        case_name = "exact";
+      end
       "early_node": begin
         case_name          = "early_node";
         cache_latency_max  = 1;
@@ -1710,6 +1727,151 @@ module girasol_rtu_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after the reset sweep");
   endtask
 
+  // rst_n at each cycle of a ROOT write and of a counter read, from reg_req
+  // to well after reg_ack. An access whose reg_ack is still low at the fall
+  // waits for the end of the reset, one already acknowledged keeps its data.
+  real ack_rise_ns = -1.0;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
+  task automatic run_reset_access();
+    int waited [0:1];
+    int kept [0:1];
+    int undecided;
+    waited[0] = 0;
+    waited[1] = 0;
+    kept[0]   = 0;
+    kept[1]   = 0;
+    undecided = 0;
+    hold_cycles = 3;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 48; offset++) begin
+        logic [31:0] written;
+        logic [31:0] rdata;
+        real         fall_ns;
+        real         lead_ns;
+        logic        decided;
+        logic        acked;
+        written = 32'h00A5_0000 | 32'(offset);
+        reg_write(ADDR_ROOT, 32'h0000_0A00 | 32'(offset));
+        if (kind == 1) begin
+          stale_target = stale_target + 7;
+          wait (stale_sent == 7);
+          wait_cycles(8);
+        end
+
+        fall_ns     = 0.0;
+        ack_rise_ns = -1.0;
+        fork
+          begin
+            if (kind == 0)
+              reg_write(ADDR_ROOT, written);
+            else
+              reg_read(ADDR_UPD_DROPS, rdata);
+            lead_ns = ack_rise_ns;
+          end
+          begin
+            wait (reg_req);
+            repeat (offset) @(posedge clk);
+            @(negedge clk);
+            fall_ns = $realtime;
+            rst_n   = 1'b0;
+            repeat (6) @(negedge clk);
+            rst_n = 1'b1;
+          end
+        join
+        wait_cycles(8);
+
+        // a reg_ack rise in the same instant as the fall may go either way
+        lead_ns = lead_ns - fall_ns;
+        decided = lead_ns < -0.01 || lead_ns > 0.01;
+        acked   = lead_ns < 0.0;
+        if (!decided)
+          undecided++;
+        else if (acked)
+          kept[kind]++;
+        else
+          waited[kind]++;
+
+        if (kind == 0) begin
+          reg_read(ADDR_ROOT, rdata);
+          if (decided && acked && rdata !== 32'h0)
+            fail($sformatf("ROOT read %08h after a clk reset %0d cycles into a write already acknowledged", rdata,
+                           offset));
+          if (decided && !acked && rdata !== written)
+            fail($sformatf("ROOT read %08h, written %08h, after a clk reset %0d cycles into a write not yet acknowledged",
+                           rdata, written, offset));
+          if (!decided && rdata !== 32'h0 && rdata !== written)
+            fail($sformatf("ROOT read %08h after a clk reset as the write of %08h was acknowledged", rdata, written));
+        end else begin
+          if (decided && acked && rdata !== 32'd7)
+            fail($sformatf("UPD_DROPS read %08h, not the 7 from before a clk reset %0d cycles into the read", rdata,
+                           offset));
+          if (decided && !acked && rdata !== 32'h0)
+            fail($sformatf("UPD_DROPS read %08h, not the 0 from after a clk reset %0d cycles into the read", rdata,
+                           offset));
+          if (!decided && rdata !== 32'd7 && rdata !== 32'h0)
+            fail($sformatf("UPD_DROPS read %08h with a clk reset as reg_ack rose", rdata));
+          reg_expect(ADDR_UPD_DROPS, 32'h0, "UPD_DROPS after the clk reset");
+        end
+      end
+    end
+    hold_cycles = 0;
+    $display("reset access sweep: write %0d waited, %0d kept; read %0d waited, %0d kept; %0d undecided", waited[0],
+             kept[0], waited[1], kept[1], undecided);
+    if (waited[0] < 8 || kept[0] < 8 || waited[1] < 8 || kept[1] < 8)
+      fail("bench: the clk resets of the access sweep missed one side of reg_ack");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the access sweep");
+  endtask
+
+  // reg_rst_n at each point of the first reg_clk cycles of an ID read, while
+  // the requester's pins change to a ROOT write as it resets with it
+  task automatic run_reset_request();
+    logic [31:0] held [0:7];
+    logic [31:0] rdata;
+    reg_write(ADDR_ROOT, 32'h0000_0A0A);
+    stale_target = stale_target + 3;
+    wait (stale_sent == 3);
+    wait_cycles(8);
+    for (int index = 0; index < 8; index++)
+      reg_read(16'(4 * index), held[index]);
+
+    for (int step = 0; step < 30; step++) begin
+      @(posedge reg_clk);
+      #(0.2);
+      pins_forced  = 1'b1;
+      forced_req   = 1'b1;
+      forced_we    = 1'b0;
+      forced_addr  = ADDR_ID;
+      forced_wdata = 32'h0;
+      #(0.1 + 0.4 * real'(step));
+      reg_rst_n    = 1'b0;
+      forced_req   = 1'b0;
+      forced_we    = 1'b1;
+      forced_addr  = ADDR_ROOT;
+      forced_wdata = 32'h0BAD_000E;
+      repeat (3 + step % 3) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      repeat (4) @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("reg_ack is %b after a reg_clk reset %0.1f ns into an access", reg_ack, 0.3 + 0.4 * real'(step)));
+      pins_forced = 1'b0;
+      reg_read(ADDR_ROOT, rdata);
+      if (rdata !== held[1])
+        fail($sformatf("ROOT read %08h, held %08h, after a reg_clk reset %0.1f ns into an ID read", rdata, held[1],
+                       0.3 + 0.4 * real'(step)));
+    end
+
+    for (int index = 0; index < 8; index++) begin
+      reg_read(16'(4 * index), rdata);
+      if (rdata !== held[index])
+        fail($sformatf("register %04h read %08h after the reg_clk resets, %08h before", 4 * index, rdata,
+                       held[index]));
+    end
+  endtask
+
   initial begin
     read_tests();
     run_case = "";
@@ -1730,6 +1892,8 @@ module girasol_rtu_tb;
           "reset_clk":    run_reset_clk();
           "reset_reg":    run_reset_reg();
           "reset_bypass": run_reset_bypass();
+          "reset_access": run_reset_access();
+          "reset_request": run_reset_request();
           "regmap":       run_regmap();
           "drain_order":  run_drain_order();
           "late_update":  run_late_update();
