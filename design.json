@@ -48,15 +48,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=exact,node_drop",
+      "+test=exact,node_drop,reset_access,reset_request +reg_period_ns=5.161",
       "+test=workload",
       "+test=backpressure,leaf_full",
       "+test=arith",
       "+test=overflow,regmap",
       "+test=updates",
-      "+test=reset_clk,reset_reg,reset_bypass",
-      "+test=reset_access,reset_request",
-      "+test=reset_access,reset_request +reg_period_ns=5.161",
+      "+test=reset_clk,reset_reg,reset_bypass,reset_access,reset_request",
       "+test=backpressure +seed=2",
       "+test=updates +seed=2",
       "+test=drain_order,drain_ties",

@@ -86,9 +86,14 @@ specification's verification plan.
      - medium
      - The ``clk`` half's request synchronizer has no reset, and its
        acknowledge and read-data registers clear only while the synchronized
-       request is low.
-     - ``reset_clk`` (``rst_n`` at each offset between acknowledge and
-       request fall)
+       request is low, so a read acknowledged at the port keeps ``reg_ack``
+       and its data. A request met by a ``clk`` reset before ``reg_ack``
+       rises is flagged, dropped by the port and performed once after the
+       reset, and ``reg_ack`` samples ``rst_n``, the ``clk`` reset and the
+       flag directly, so it never rises on a pre-reset access.
+     - ``regmap`` (``rst_n`` at each offset of a held read),
+       ``reset_access`` (``rst_n`` at each cycle from ``reg_req`` to well
+       after ``reg_ack``, for a write and a read)
    * - R7
      - A tile of about 4,300 flops has about 175 ps of insertion delay at SS
        and 95 ps at FF. Balanced to the tile pins, each of about 9,900 tile

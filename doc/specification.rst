@@ -490,13 +490,32 @@ top flop.
 A reset of ``clk`` alone drops all packets, frees all slots and clears the
 counters, ``STICKY`` and ``ROOT``. Every compute-side valid and ready output
 stays low until the internal reset ends, so no port accepts a transfer while
-the logic behind it is in reset. A register access not yet acknowledged waits
-for the end of the reset. The ``clk`` half's request synchronizer has no reset,
-and its acknowledge and read-data registers clear only while its synchronized
-request is low, so a ``clk`` reset cannot cut short a read in progress.
+the logic behind it is in reset.
+
+A register access not yet acknowledged at the fall of ``rst_n`` waits for the
+end of the reset. A request that the ``clk`` half sees during its reset is
+flagged as interrupted and is not performed. The flag crosses to ``reg_clk``
+through a two-flop synchronizer, and the port then drops the request and
+raises it again once the flag and the acknowledge have cleared, so the access
+is performed once, after the reset. The ``reg_ack`` flop samples the ``rst_n``
+pin, the ``clk`` reset and the flag directly, without a synchronizer, and rises
+only at an edge where all three are inactive. The pin covers the first three
+``clk`` cycles of a pulse and the reset and the flag cover the rest, so no
+``reg_ack`` rises after a fall of ``rst_n`` that met the access, at any legal
+pulse width and ``reg_clk`` period. A blocked edge only delays ``reg_ack``, and
+the flop has a full ``reg_clk`` period to settle before it is read.
+
+A read already acknowledged keeps ``reg_ack`` and its data. The ``clk`` half's
+request synchronizer has no reset, and its acknowledge and read-data registers
+clear only while its synchronized request is low, so a ``clk`` reset cannot cut
+short a read in progress, and the port ignores the flag once ``reg_ack`` is
+high.
 
 A reset of ``reg_clk`` alone clears the ``reg_clk`` half of the register
-interface (``reg_ack`` low) and leaves the array running.
+interface (``reg_ack`` low) and leaves the array running. The port takes
+``reg_we``, ``reg_addr`` and ``reg_wdata`` with the edge that first samples
+``reg_req`` and holds them until the request ends, so pins that a requester
+changes as it resets are never performed.
 
 The node cache, the triangle unit and the shader core share ``rst_n`` and
 restart with it. The register requester shares ``reg_rst_n``.
@@ -827,62 +846,72 @@ holds every node's acceptance-to-request latency to 20 cycles. Its tests are
 listed below. Tests that share a case run in one simulation, each after a
 reset.
 
-================  =============================================================
-Run               Traffic and checks
-================  =============================================================
-``exact``         generated cases, bit-exact results, leaves and requests
-``workload``      sustained traffic, throughput figure, activity for power
-``backpressure``  random ready and valid gaps on every valid/ready port,
-                  ``nreq_ready`` low for 32 cycles at a time, beat 0 offered
-                  for a busy slot while every slot is taken, which must wait
-                  until the slot is free
-``leaf_full``     a tree of four inner children with four leaves each
-                  (pointers with bits 30:16 set), first with ``leaf_ready``
-                  high, where a waiting node response is taken four cycles
-                  after the previous one, then with ``leaf_ready`` low for 160
-                  cycles at a time and open for 1 to 12, where the leaf queue
-                  fills and ``node_ready`` stays low, every leaf in the
-                  model's order
-``arith``         rounding boundaries, flush, NaN and infinity, both direction
-                  signs, the face-shaving and inverse-direction cases, t_max on
-                  an entry or t_min on an exit distance and one FP32 step
-                  beyond it, plane sums that carry exactly into the next
-                  binade, x limit rays whose origin lies across the node
-                  origin with a 13-bit significand (an offset one bit beyond
-                  FP20 that must be rounded outward), each ray also run in
-                  every tile
-``overflow``      a 12-level tree with three inner pushes per level, overflow
-                  flag, ``STICKY[0]`` and results
-``updates``       triangle-unit latencies up to several hundred cycles, stale
-                  updates to free and loading slots, a -0 update, final t_max
-``reset_clk``     ``rst_n`` alone in mid-traffic and at each offset of a
-                  register read, a node and a ray beat in the first cycle
-                  after the reset
-``reset_reg``     ``reg_rst_n`` alone in mid-traffic, a register access in the
-                  first cycle after the reset
-``regmap``        every register, reset values and access rules
-``reset_bypass``  ``rst_n`` and ``reg_rst_n`` low for 20 cycles with
-                  ``test_mode`` high on an idle block, ``ROOT`` keeping its
-                  value
-``node_drop``     node responses for slots without a request, ``NODE_DROPS``
-                  and ``STICKY[2]``
-``drain_order``   slots 7 and 0 to 3 with a one-leaf root, slot 7 ending two
-                  cycles after slot 0 and during its drain while slots 0 to 3
-                  keep ending and loading, ``res_ready`` on 30% of cycles,
-                  every drain in end order and none past two drains of one
-                  other slot
-``drain_ties``    a packet that ends on its only node against one that ends on
-                  a held completion 12 to 17 cycles later, in slots 2 and 6,
-                  same-cycle ends drained in ascending slot order
-``late_update``   an update in the cycle after a packet's last completion and
-                  updates 3 and 6 cycles after it, dropped and counted in
-                  ``UPD_DROPS`` and ``STICKY[1]``, an update in the cycle
-                  before it written
-``early_node``    a node response for a slot whose ``ROOT`` request waits with
-                  ``nreq_ready`` low, dropped and counted in ``NODE_DROPS`` and
-                  ``STICKY[2]``, then one request of ``ROOT`` and the traversal
-                  from it
-================  =============================================================
+=================  =============================================================
+Run                Traffic and checks
+=================  =============================================================
+``exact``          generated cases, bit-exact results, leaves and requests
+``workload``       sustained traffic, throughput figure, activity for power
+``backpressure``   random ready and valid gaps on every valid/ready port,
+                   ``nreq_ready`` low for 32 cycles at a time, beat 0 offered
+                   for a busy slot while every slot is taken, which must wait
+                   until the slot is free
+``leaf_full``      a tree of four inner children with four leaves each
+                   (pointers with bits 30:16 set), first with ``leaf_ready``
+                   high, where a waiting node response is taken four cycles
+                   after the previous one, then with ``leaf_ready`` low for 160
+                   cycles at a time and open for 1 to 12, where the leaf queue
+                   fills and ``node_ready`` stays low, every leaf in the
+                   model's order
+``arith``          rounding boundaries, flush, NaN and infinity, both direction
+                   signs, the face-shaving and inverse-direction cases, t_max on
+                   an entry or t_min on an exit distance and one FP32 step
+                   beyond it, plane sums that carry exactly into the next
+                   binade, x limit rays whose origin lies across the node
+                   origin with a 13-bit significand (an offset one bit beyond
+                   FP20 that must be rounded outward), each ray also run in
+                   every tile
+``overflow``       a 12-level tree with three inner pushes per level, overflow
+                   flag, ``STICKY[0]`` and results
+``updates``        triangle-unit latencies up to several hundred cycles, stale
+                   updates to free and loading slots, a -0 update, final t_max
+``reset_clk``      ``rst_n`` alone in mid-traffic and at each offset of a
+                   register read, a node and a ray beat in the first cycle
+                   after the reset
+``reset_reg``      ``reg_rst_n`` alone in mid-traffic, a register access in the
+                   first cycle after the reset
+``reset_access``   ``rst_n`` low for 6 cycles from each of the 48 cycles after
+                   ``reg_req`` rises, for a ``ROOT`` write and for a
+                   ``UPD_DROPS`` read holding 7, the written ``ROOT`` and the
+                   count 0 where ``reg_ack`` was still low at the fall, the
+                   reset ``ROOT`` and the kept count where it was already high,
+                   at ``reg_clk`` 4.0 and 5.161 ns
+``reset_request``  ``reg_rst_n`` low from each 0.4 ns of the first three
+                   ``reg_clk`` cycles of an ``ID`` read while the requester's
+                   pins change to a ``ROOT`` write, every register unchanged,
+                   at ``reg_clk`` 4.0 and 5.161 ns
+``regmap``         every register, reset values and access rules
+``reset_bypass``   ``rst_n`` and ``reg_rst_n`` low for 20 cycles with
+                   ``test_mode`` high on an idle block, ``ROOT`` keeping its
+                   value
+``node_drop``      node responses for slots without a request, ``NODE_DROPS``
+                   and ``STICKY[2]``
+``drain_order``    slots 7 and 0 to 3 with a one-leaf root, slot 7 ending two
+                   cycles after slot 0 and during its drain while slots 0 to 3
+                   keep ending and loading, ``res_ready`` on 30% of cycles,
+                   every drain in end order and none past two drains of one
+                   other slot
+``drain_ties``     a packet that ends on its only node against one that ends on
+                   a held completion 12 to 17 cycles later, in slots 2 and 6,
+                   same-cycle ends drained in ascending slot order
+``late_update``    an update in the cycle after a packet's last completion and
+                   updates 3 and 6 cycles after it, dropped and counted in
+                   ``UPD_DROPS`` and ``STICKY[1]``, an update in the cycle
+                   before it written
+``early_node``     a node response for a slot whose ``ROOT`` request waits with
+                   ``nreq_ready`` low, dropped and counted in ``NODE_DROPS`` and
+                   ``STICKY[2]``, then one request of ``ROOT`` and the traversal
+                   from it
+=================  =============================================================
 
 The ``workload`` run prints ``FIGURE tests_per_cycle``, the ray-box tests
 (16 for each child evaluated) divided by the cycles of a steady-state window of
@@ -958,7 +987,7 @@ Draw    Mutant (``signoff``)         Why the ports cannot show it
         becomes 11                   its tile within a few cycles, well inside
                                      11, and node work has its own hold, so
                                      only the tile clock stops sooner
-22      drain term of ``tile_event`` The tile clocks never stop, which costs
+22      ``tile_event`` drain term    The tile clocks never stop, which costs
         held at 1                    power only
 98      tile 10 ``update_valid_q``   The flop follows the update valid, which
         loses its reset              is 0 through reset while the tile clock
@@ -974,10 +1003,11 @@ Draw    Mutant (``signoff``)         Why the ports cannot show it
 The RTL of both levels is frozen at commit 6f7ed99. The benches reach 100%
 of lines and branches at both levels from the main benches alone. After the
 freeze an RTL change needs a reason from a report, a review or a failing
-test, and it is recorded with that reason in the table below. Two changes
+test, and it is recorded with that reason in the table below. Three changes
 have been made to the top since the freeze: a synthesis attribute that
-leaves the function as it was (run P18) and the repair of three packet
-control defects (run P28). The tile's RTL last changed before the freeze,
+leaves the function as it was (run P18), the repair of three packet control
+defects (run P28) and the repair of two register-port defects at a reset
+(run P30). The tile's RTL last changed before the freeze,
 when the FP units were rebalanced for the slow corner, so runs T3 and T7
 synthesize the same tile netlist of 48,974 cells.
 
@@ -1020,6 +1050,17 @@ P28    Three defects of the top's packet control, each shown by a bench run
        (registered one cycle in ``ctl_request_queue``) instead of when it is
        formed, because a response for a request that still waited at the
        port was traversed.
+P30    Two defects of the register port at a reset, each shown by a bench run
+       of section 15 that fails on the earlier RTL. ``ctl_registers`` flags
+       a request met by a ``clk`` reset and performs it only after the port
+       has dropped it and raised it again, and ``ctl_reg_port`` holds
+       ``reg_ack`` low at any edge where ``rst_n``, the ``clk`` reset or the
+       flag is active, because an access performed before a ``clk`` reset and
+       acknowledged after it kept its pre-reset effect and data
+       (``reset_access``). ``ctl_reg_port`` takes the request fields with the
+       edge that first samples ``reg_req``, because the edge after a fall of
+       ``reg_rst_n`` still raised the request with the pins that a resetting
+       requester had changed, and performed them (``reset_request``).
 =====  ========================================================================
 
 16 Sign-off plan
