@@ -997,6 +997,15 @@ Draw    Mutant (``signoff``)         Why the ports cannot show it
         cycle                        at ``start`` either way
 ======  ===========================  ==========================================
 
+Two hand mutants of the register-port repair of run P30 pass every bench
+run. Without the interrupted term of ``start`` the ``clk`` half can perform a
+cut access once more after the reset, before the port drops it. Every
+register access then repeats with the same outcome while the requester waits,
+so the ports cannot show it. Without the ``clk`` reset term of the ``reg_ack``
+sample the pin and the flag still overlap in a zero-delay simulation. The term
+covers the flag's clock-to-output delay after a pulse of exactly three cycles
+that falls just after a ``clk`` edge.
+
 15.1 RTL freeze
 ---------------
 
