@@ -71,6 +71,7 @@ $(eval $(call content_stamp,eco,flow/scripts/eco.tcl))
 $(eval $(call content_stamp,top_eco,flow/scripts/eco.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_clock_tune.tcl \
                                     flow/scripts/top_port_guides.tcl flow/girasol_rtu/eco.mk))
 $(eval $(call content_stamp,top_fix,flow/scripts/top_fix.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_port_guides.tcl flow/girasol_rtu/eco.mk))
+$(eval $(call content_stamp,top_drc,flow/scripts/top_drc_fix.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_port_guides.tcl))
 $(eval $(call content_stamp,top_clock_eco,flow/scripts/top_clock_eco.tcl flow/scripts/top_fix.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_port_guides.tcl))
 $(eval $(call content_stamp,tile_views,flow/scripts/write_views.tcl))
 $(eval $(call content_stamp,top_synth,$(TOP_RTL) flow/girasol_rtu/config.mk))
@@ -259,13 +260,25 @@ $(TOP_RESULTS)/5_7_clock_done.odb: $(TOP_RESULTS)/5_6_fix_done.odb $(STAMPS)/top
 
 # A third fix round (top_fix.tcl) on the clock ECO's routing: the clock nets
 # that it routed again move the arrival of their subtrees.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_7_clock_done.odb $(STAMPS)/top_fix.md5
+$(TOP_RESULTS)/5_8_fix_done.odb: $(TOP_RESULTS)/5_7_clock_done.odb $(STAMPS)/top_fix.md5
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  FIX_PREFIX=5_8_fix FIX_IN=5_7_clock_done.odb FIX_OUT=5_route.odb \
+	  FIX_PREFIX=5_8_fix FIX_IN=5_7_clock_done.odb FIX_OUT=5_8_fix_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_fix.tcl RUN_LOG_NAME_STEM=5_8_fix run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
-	  ECO_ROUTE_PREFIX=5_8_fix ECO_ROUTE_OUT=5_route.odb \
+	  ECO_ROUTE_PREFIX=5_8_fix ECO_ROUTE_OUT=5_8_fix_done.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_8_fix_route run
+
+# A marker that the third round's routing leaves (top_drc_fix.tcl): the
+# nearest cell on its net moves a few sites into the fill, and its nets are
+# routed again.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_8_fix_done.odb $(STAMPS)/top_drc.md5
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  DRC_PREFIX=5_9_drc DRC_IN=5_8_fix_done.odb DRC_OUT=5_route.odb \
+	  DRC_MARKERS=$(BUILD)/girasol_rtu/reports/asap7/girasol_rtu/base/5_8_fix_drc.rpt \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_fix.tcl RUN_LOG_NAME_STEM=5_9_drc run
+	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) NUM_CORES=$(TOP_ROUTE_CORES) \
+	  ECO_ROUTE_PREFIX=5_9_drc ECO_ROUTE_OUT=5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_9_drc_route run
 	$(TOP_FLOW) DONT_USE_CELLS="$(DONT_USE_FLOW)" TILE_VIEWS=$(TILE_RESULTS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.md5
