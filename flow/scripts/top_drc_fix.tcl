@@ -16,9 +16,10 @@
 #      within 0.6 um of the marker, the one with the fewest pins on its
 #      nets first, and moves the first that fits 2 to 8 sites away from the
 #      marker, in its own row, into sites that the fill alone held;
-#   3. destroys the wires of every signal net of the moved cells and of the
-#      markers' signal nets, routes them globally and saves
-#      ${DRC_PREFIX}_preroute.odb with the router's arguments.
+#   3. destroys the wires of every signal net of the moved cells, of the
+#      markers' signal nets and of the scan-enable nets, routes them
+#      globally and saves ${DRC_PREFIX}_preroute.odb with the router's
+#      arguments.
 # The make rule then routes it with top_eco_route.tcl, whose fill session
 # writes DRC_OUT. With no marker, this session writes DRC_OUT itself. A
 # marker that no move can serve is reported and left to sign-off's drc.
@@ -63,7 +64,7 @@ while {[gets $handle line] >= 0} {
         dict lappend current nets [string range $source 4 end]
       }
     }
-  } elseif {[regexp {^\s+bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \) on Layer (\S+)\s*$} \
+  } elseif {[regexp {^\s+bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)\s*$} \
                $line -> x1 y1 x2 y2 layer]} {
     dict set current box [list $x1 $y1 $x2 $y2]
     dict set current layer $layer
@@ -246,6 +247,26 @@ foreach inst [dict values $moved] {
     }
   }
 }
+# The scan-enable nets are routed again whole, as in each fix round
+# (top_fix.tcl): in this stage's first test on P30's first routing, the
+# routing of the three nets above stopped on DRT-1231 at the SE pin of
+# u_leaf_queue/storage[645], a flop that no move had touched.
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {![dict exists $nets [$net getName]]} {
+    incr scan_enable_nets
+  }
+  dict set nets [$net getName] $net
+}
+utl::info FLW 863 "top drc fix: $scan_enable_nets scan-enable nets added to the nets routed again"
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
