@@ -45,7 +45,7 @@ P17   girasol_rtu     5_1_grt      -99.9      -12,324      -66.5     0          
 P17   girasol_rtu     6_final      -105.3     -1,349       -4.8      0          0 (router)   n/a              top_p15.rst
 P18   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p18.rst
 P18   girasol_rtu     5_1_grt      -27.3      -77          -55.2     0          n/a          n/a              top_p18.rst
-P18   girasol_rtu     5_4_eco      -7.8       n/a          +5.0      0          27,509 (ECO) n/a              top_p18.rst
+P18   girasol_rtu     5_4_eco      -7.8       n/a          +5.0      0          27509 (ECO)  n/a              top_p18.rst
 P19   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p19.rst
 P19   girasol_rtu     5_1_grt      -159.1     -1,411       -80.1     0          n/a          n/a              top_p19.rst
 P19   girasol_rtu     5_4_eco      -124.6     -340         +5.0      GRT-0115   8,763 (ECO)  n/a              top_p19.rst
@@ -77,6 +77,9 @@ P28   girasol_rtu     5_6_fix      -54.3      n/a          +4.0      0          
 P28   girasol_rtu     fix 2        -45.9      -273.8       +4.0      0          0 (signoff)  9,473            top_p28.rst
 P28   girasol_rtu     clock ECO    -9.7       -37.3        -12.9     0          n/a          n/a              top_p28.rst
 P28   girasol_rtu     6_final      +3.5       0            +2.8      0          0 (signoff)  n/a              top_p28.rst
+P30   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p30.rst
+P30   girasol_rtu     5_1_grt      -53.9      -2,826       -68.9     0          n/a          n/a              top_p30.rst
+P30   girasol_rtu     5_4_eco      -0.8       n/a          +0.1      0          n/a          n/a              top_p30.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -137,4 +140,11 @@ both at dca53e6, which routes the scan-enable nets again in each round. Its
 "fix 2" row is ``signoff`` on the second round's database (drc, lvs and
 routing pass), its "clock ECO" row ``signoff`` on the database of
 ``top_clock_eco.tcl`` (a23d70c), stopped after slack, and its 6_final row
-``signoff`` after the third fix round (5c0068d) (``runs/top_p28.rst``).
+``signoff`` after the third fix round (5c0068d) (``runs/top_p28.rst``). P30 lays out the top
+again after the register-port repair, tile included, from an empty build
+folder by ``make -j3 top-final`` at 39200e8 (its marker stage from
+687e95a); its tile row is sign-off's whole run, its 5_1_grt row the figures
+after the global-route repair, and its 5_4_eco row the ECO's own view before
+routing (setup after the port captures' clock delay cells, hold after its
+hold rounds); the ECO's routing had not ended when the record was written
+(``runs/top_p30.rst``).

@@ -14,81 +14,57 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ## Status
 
-The design is not signed off. The top's packet control was repaired after
-the freeze (specification, section 15.1): packets now drain in the order in
-which they end, an update or completion after a packet's last completion is
-dropped and counted, and a node request counts as outstanding from its
-transfer at the `nreq` port. Each defect has a bench run that fails on the
-earlier RTL (7beaa6f) and passes on the repaired one: `drain_order` (with
-`drain_ties`), `late_update` and `early_node`. The tile is unchanged.
+The design is not signed off. Two register-port defects at a reset were
+repaired after the freeze (specification, sections 9.5 and 15.1, run P30).
+A `clk` reset that meets an access before `reg_ack` rises now makes the
+access wait for the end of the reset, and a `reg_clk` reset no longer
+performs the pins that a resetting requester drives. The bench runs
+`reset_access` and `reset_request` fail on the earlier RTL (e416d35) and
+pass on the repaired one (`runs/top_p30.rst`, section 1). The tile is
+unchanged.
 
-- Run P28 (`runs/top_p28.rst`) lays out the repaired top, from a clean
-  `make -j3 signoff` in an empty build folder at fabf595, whose layout
-  7a6471d rebuilds exactly (section 3 of the record); its stages from the
-  fix on were run again at dca53e6, a23d70c and 5c0068d. `rtu_tile` passes
-  sign-off again (SIGNOFF PASS, 27 checks, P23's figures).
-- After the second fix round the top went through all of `signoff`:
-  SIGNOFF FAIL, with setup -45.9 ps at SS on 14 paths from the reset
-  synchronizer, 7 register clock pins over 60 ps at TT, one slew pin over
-  320 ps (open in `signoff/pending`) and the throughput goal open; drc, lvs,
-  routing, IR drop (1.31% VDD, 1.27% VSS, estimate), equivalence, crossings,
-  gate simulation of the routed netlist (24 of 24), power and the rest
-  pass. Flat timing read hold +4.0 ps at fast (P24: -1.2 ps).
-- The clock ECO (`flow/scripts/top_clock_eco.tcl`) then moved the reset
-  synchronizer's second stage one level up its clock tree and the slow clock
-  pins to other leaves. On its database `signoff` passed the reset paths and
-  left setup -9.7 ps at `ray_data` port captures and hold -12.9 ps at FF on
-  scan paths in `u_result_drain`, both from the clock nets that it routed
-  again.
-- After a third fix round (5c0068d: 10 hold cells stepped down, 56 delay
-  cells) the top's `signoff` passes slack (setup +3.5 ps at SS, hold
-  +2.8 ps at FF), clocks, drc, lvs, routing, gate simulation of the routed
-  netlist and the rest; slew (one internal pin at 341.7 ps) and the
-  throughput goal stay open in `signoff/pending`, so the top is not signed
-  off. Its `levels` check failed because the tile's own run was redone
-  beside it, and passed when run again alone on the same GDS; the same race
-  left the tiles' power out of that run's power figure (section 10 of the
-  record). Of the project's own checks, flat timing now passes (hold
-  +2.8 ps at FF, +7.3 ps into the tiles); the idle-power check fails on a
-  clock-gate activity that its capture does not hold (cause not found).
-- At 7a6471d the top bench passes 16 of 16 items, mutants catch 29 of 30
-  (17 of 20 in control logic), and coverage is 100% of lines and branches.
-  A second draw (`--seed 2`) catches 27 of 30. The survivors of both draws
-  are listed with their reasons in the specification, section 15.
+- Run P30 (`runs/top_p30.rst`) lays out the repaired top. It was made
+  whole, tile included, from an empty build folder by `make -j3 top-final`
+  at 39200e8, with the marker stage of 687e95a. The rebuilt tile passes
+  sign-off (SIGNOFF PASS, 28 checks, setup +15.5 ps, hold +4.6 ps). The top
+  met 0 global-route overflow with setup -53.9 ps after repair at
+  global-route estimates, and its ECO changed 617 cells; the ECO's routing
+  of the whole top had not ended at this commit. The fix rounds, the clock
+  ECO, the marker stage (`flow/scripts/top_drc_fix.tcl`, for the one M2
+  spacing marker at `clk_regs_2` that every routing of P30 has left) and
+  the final stage have not run. So `signoff` has not judged the re-laid-out top, and neither new
+  bench run has been simulated on its routed netlist.
+- At 029b56c the top bench passes 16 of 16 items (12 runs), mutants catch
+  29 of 30 (17 of 20 in control logic), and coverage is 100% of lines and
+  branches. Two hand mutants of the repair pass every bench run and are
+  listed with their reasons in the specification, section 15.
+- Run P28 (`runs/top_p28.rst`) is the last layout to go through `signoff`,
+  on the RTL before this repair (from fabf595, its stages from the fix on
+  at dca53e6, a23d70c and 5c0068d). Its top passed slack (setup +3.5 ps at
+  SS, hold +2.8 ps at FF), clocks, drc, lvs, routing and gate simulation of
+  the routed netlist; slew (one internal pin at 341.7 ps) and the
+  throughput goal are open in `signoff/pending`, and `levels` failed
+  because the tile's own run was redone beside it (it passed alone on the
+  same GDS). Of the project's own checks on P28, flat timing passes and
+  the idle-power check fails on a clock-gate activity that its capture
+  does not hold (cause not found). `rtu_tile` passes sign-off (SIGNOFF
+  PASS, 27 checks).
 - Release 1.0 (`runs/release_1_0.rst`) was judged with `signoff run
-  --release` on run P24's databases at commit 236aa5b, from the RTL before
-  the repair: `rtu_tile` passes and `girasol_rtu` fails on IR drop, slew and
-  the throughput goal, so the block is not released.
-- P24 (`runs/top_p24.rst`) is the last layout of the RTL before the repair
-  that went through all of `signoff`: SIGNOFF FAIL, with slack, drc, lvs, routing, clocks, equiv,
-  crossings, gate simulation and power passing, IR drop failing at 2.11%,
-  9 slew pins over 320 ps at SS and the throughput goal open. Its own
-  checks pass except flat timing (hold -1.2 ps at FF into one tile
-  register). P27 (`runs/top_p27.rst`) then showed IR drop passing at 1.31%
-  with M8 at 5.4 um a net, and a fix-stage hold margin that broke setup,
-  which 0db50d1 withdrew.
-- P28 is the first run whose detailed routing reads the straight guides of
-  the south port nets (9893b8c) and whose fix stage has no extra hold
-  margin at tile pins (0db50d1). At global route its setup was -10.9 ps
-  after repair (P27: -178.1 ps), with 0 overflow.
-- Weakness found and left: a reset of `reg_clk` alone (`reg_rst_n`) can
-  make the register port perform an access with the values that the
-  requester drives after its own reset, because `ctl_reg_port` samples
-  `reg_we`, `reg_addr` and `reg_wdata` one `reg_clk` cycle after it samples
-  `reg_req`, and the internal reset takes effect two to three `reg_clk`
-  cycles after the pin falls. The bench's requester holds those pins
-  through reset and sees no error.
+  --release` on run P24's databases at commit 236aa5b: `rtu_tile` passes
+  and `girasol_rtu` fails on IR drop, slew and the throughput goal, so the
+  block is not released.
 
 `signoff/pending` lists each open item with its cause. No ECO scripts or
-patches of earlier layouts stand outside the build: every stage of P28 is
+patches of earlier layouts stand outside the build: every stage of P30 is
 made by `make` from the committed files. Both levels are
 about twice their planned cell counts (`runs/tile_size.rst`); the repaired
-top synthesizes to 40,799 cells (P13: 40,443).
+top synthesizes to 40,787 cells (P28: 40,799, P13: 40,443).
 
 The table gives each target of the specification against the latest
 measured figure, with its run. P28's top figures are of the layout after
-its third fix round (5c0068d); P24's figures, of the RTL before the repair,
-come from commit 236aa5b
+its third fix round (5c0068d), on the RTL before the register-port repair;
+P24's figures, of the RTL before the packet-control repair, come from
+commit 236aa5b
 (its stages before the fix stage from P23, at 0e43e74 and b532e33); older
 runs were recorded at 7bedf74 (T7), 83f7613 (P13), e04e844 (P14) and
 9dcf183 (P17). Timing is at SS (0.63 V, 100 C) with 5% OCV derates and
@@ -98,15 +74,15 @@ model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19, P23 |
-| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19, P23 |
+| Compute clock at SS, tile | 909 ps, WNS >= 0 | +15.5 ps (`signoff`, both modes, every corner) | T7, P18, P19, P23, P30 |
+| Hold, tile | >= 0 | +4.6 ps (`signoff`) | T7, P18, P19, P23, P30 |
 | Compute clock at SS, top | 909 ps, WNS >= 0 | +3.5 ps (`signoff`, both modes, every corner); after the second fix round -45.9 ps; P24: +4.5 ps | P28 |
 | Hold, top | >= 0 | +2.8 ps at FF (`signoff`); P24: +3.2 ps | P28 |
 | Slew, capacitance, top | no pin over | 1 slew pin at each corner (`wire2621/A`, 341.7 ps at SS, an internal net of 46.6 fF), no capacitance pin; P24: 9 pins at SS | P28 |
 | Clock-pin slew | <= 60 ps at TT | `signoff` clocks pass; after the second fix round 7 pins over, worst 83.3 ps | P28 |
 | Port registers about their mean | within 30 ps (sign-off 45.45 ps) | tile passes; top within sign-off's 45.45 ps (`signoff` clocks pass); P21: 38.5 ps, over the 30 ps plan | T7, P28, P21 |
 | Tile insertion delay | 180 ps at SS | 198.8 to 272.3 ps (timing view, min and max) | T7 |
-| Global-route overflow | 0 | tile 0, top 0 | T7, P28 |
+| Global-route overflow | 0 | tile 0, top 0 | T7, P28, P30 |
 | DRC, LVS, antennas | clean | tile: drc, lvs, routing pass, antenna not applicable; top: drc, lvs and routing pass (`signoff`) | T7, P23, P24 |
 | Static IR drop | <= 3% (1% tile, 2% top) | tile 0.14%; top 1.31% on VDD and 1.27% on VSS after the second fix round (`signoff` ir, each tile at 17.25 mW, estimate); the last run's 1.27% and 1.25% may leave out the tiles' power (`runs/top_p28.rst`, section 10); P24: 2.11% | P27, P28 |
 | Outline | tile <= 11,100 um2, top <= 254,200 um2 | 11,083 um2 (85.7 x 129.3 um), 254,113 um2 (737.6 x 344.5 um) | T7, P13 |
