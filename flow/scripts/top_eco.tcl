@@ -283,6 +283,44 @@ proc ::detailed_route {args} {
       incr destroyed
     }
   }
+  # The tree's root nets carry the tree builder's non-default rule (double
+  # spacing). Eight of them (clk_regs_0 to clk_regs_7) join two abutting
+  # cells of the clock column, a span under 2 um. In run P30 every routing
+  # left one M2 spacing marker between clk_regs_2 and the VSS rail in the
+  # 3-site gap between clk_chain_2_7 and clkbuf_0_clk_regs_2, where the
+  # doubled spacing leaves no legal M2 path to the buffer's input. A net this
+  # short has no neighbour to couple with, so the rule is taken off nets whose
+  # cells lie within NDR_SPAN_MAX of each other; the longer tree nets keep it.
+  set ndr_span_max 3000
+  set ndr_cleared {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach it [$net getITerms] {
+      set box [[$it getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bt [$net getBTerms] {
+      set box [$bt getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$span < $ndr_span_max} {
+      $net setNonDefaultRule NULL
+      lappend ndr_cleared "[$net getName] [expr {$span / 1000.0}]"
+    }
+  }
+  utl::info FLW 933 "top eco: non-default rule taken off [llength $ndr_cleared] clock nets under [expr {$ndr_span_max / 1000.0}] um: [join $ndr_cleared {, }]"
   if {$unguided > 0} {
     utl::error FLW 932 "top eco: $unguided nets without a global route; the ECO's routing needs one for every net"
   }
