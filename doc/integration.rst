@@ -327,10 +327,14 @@ ignored. The register requester shares ``reg_rst_n`` and restarts with
 
 Both reset pins are asynchronous. The block's SDC bounds each to one period of
 its clock from the pin to the synchronizer's first stage, without the clock
-latency and without a hold check, and the SoC must time them the same way. The
-timing models give ``rst_n`` and ``reg_rst_n`` the setup arcs of a synchronous
-input into that first stage (``rst_n`` -483.0 ps at SS in P14) and no hold
-arc. They must not be read as a synchronous requirement.
+latency and without a hold check, and the SoC must time them the same way.
+``rst_n`` has a second endpoint, the ``reg_ack`` flop of the register port, a
+``reg_clk`` flop that samples the pin directly; it is bounded the same way, to
+one ``clk`` period. The timing models give ``rst_n`` and ``reg_rst_n`` the
+setup arcs of a synchronous input into those endpoints (``rst_n`` -483.0 ps at
+SS in P14) and no hold arc. They must not be read as a synchronous
+requirement, and neither must an arc that the models give ``rst_n`` against
+``reg_clk``.
 
 7 Test
 ======
