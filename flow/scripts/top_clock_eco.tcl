@@ -291,6 +291,84 @@ utl::info FLW 866 [format "top clock eco: clock-pin slew at SS before %.1f ps, %
   $worst_before [llength [concat {*}[dict values $slow_pins]]] $slew_limit_slow [dict size $slow_pins] $worst_hold]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 
+# 2b. Register-output slew. The fix rounds step up only buffers and
+# inverters, so a slew or capacitance miss on a net that a scan flop drives
+# stays. In P30 the second fix round left five at SS, all on such nets:
+# u_result_drain/u_port/out_data[28] (SDFHx1; QN 334.0 ps against 320, and
+# its loads buffer[38]/SI 344.4, _447_/A and _736_/A 334.2 ps) and
+# buffer[21]/SI 325.0 ps behind quadrants[1].u_broadcast/tile_node_planes[142]
+# (SDFHx1). Each such flop steps up the SDFH sizes (x2 1.404 um, x3 1.458,
+# x4 1.674, against 1.35 for x1; the same pins and function) while the pin
+# misses and worst setup stays above its floor; the flop is legalized with
+# the new buffers and all its nets, clock net included, are routed again.
+proc register_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $pins $name] < 0} {
+        lappend pins $name
+      }
+    }
+  }
+  set misses [regexp -all {\(VIOLATED\)} $text]
+  if {$misses > 0 && [llength $pins] == 0} {
+    utl::error FLW 840 "top clock eco: $misses slew and capacitance misses but no pin read from the report"
+  }
+  return $pins
+}
+set flop_ladder {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+set flop_cells [get_lib_cells [lmap size $flop_ladder {set size "*/${size}_ASAP7_75t_L"}]]
+unset_dont_use $flop_cells
+set slew_pins_before [register_slew_pins]
+set flops_upsized 0
+foreach name $slew_pins_before {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [lsearch -exact [register_slew_pins] $name] < 0} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set original [get_property $cell ref_name]
+  regsub {_ASAP7_75t_L$} $original {} size
+  set index [lsearch -exact $flop_ladder $size]
+  if {$index < 0} {
+    continue
+  }
+  set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::env(FIX_SETUP_MARGIN))}]
+  set current $original
+  while {[lsearch -exact [register_slew_pins] $name] >= 0 && $index + 1 < [llength $flop_ladder]} {
+    incr index
+    replace_cell $cell [lindex [get_lib_cells */[lindex $flop_ladder $index]_ASAP7_75t_L] 0]
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+      replace_cell $cell [lindex [get_lib_cells */$current] 0]
+      break
+    }
+    set current [get_property $cell ref_name]
+  }
+  if {$current eq $original} {
+    utl::info FLW 841 "top clock eco: $name misses, driven by [get_full_name $cell] ($original), no larger size helps; left"
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  lappend moved NULL $inst
+  utl::info FLW 842 "top clock eco: [get_full_name $cell] now $current (was $original) for $name"
+  incr flops_upsized
+}
+set_dont_use $flop_cells
+utl::info FLW 843 "top clock eco: $flops_upsized flops upsized; slew and capacitance misses [llength $slew_pins_before] pins before, [llength [register_slew_pins]] after (new connections without wires)"
+
 # 3. Hold misses that the moved clock pins leave: the smallest delay cell
 # whose FF delay covers what the endpoint lacks goes in front of it, as in
 # top_fix.tcl, where its setup slack stays 20 ps above the cell's SS delay.
