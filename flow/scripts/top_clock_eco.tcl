@@ -141,6 +141,14 @@ foreach name $skew_registers {
   }
   set inst [sta::sta_to_db_inst $cell]
   set before [skew_slacks $name]
+  # Only a register whose launched paths miss the setup margin takes its
+  # clock earlier. In P30 u_reset_sync/stage[1] launched at +687.6 ps of
+  # setup and +38.4 ps of hold (SS and FF, the second fix round's
+  # extraction), and the move would have left its launch hold at -5.9 ps.
+  if {[dict get $before launch_setup] ne "none" && [dict get $before launch_setup] >= $::env(FIX_SETUP_MARGIN)} {
+    utl::info FLW 839 "top clock eco: $name keeps its leaf, its launched paths meet setup ([dict get $before launch_setup] ps); before: $before"
+    continue
+  }
   set clock_iterm [$inst findITerm CLK]
   set leaf_net [$clock_iterm getNet]
   set leaf [skew_driver $leaf_net]
