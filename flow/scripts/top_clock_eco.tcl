@@ -387,9 +387,14 @@ set hb_names {HB1xp67_ASAP7_75t_L 9 16 HB2xp67_ASAP7_75t_L 14 26 HB3xp67_ASAP7_7
 set hb_cells [get_lib_cells [lmap {name ff ss} $hb_names {set name "*/$name"}]]
 unset_dont_use $hb_cells
 set delay_cells 0
+# The endpoints and their slack are read before the first insertion: an
+# insertion frees the path objects, and reading the next one crashed the
+# session (a probe on P30's second fix round, with two misses).
+set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set hold [get_property $path slack]
+  lappend hold_ends [get_property $path endpoint] [get_property $path slack]
+}
+foreach {pin hold} $hold_ends {
   set setup [get_property $pin slack_max]
   if {![string is double -strict $setup]} {
     set setup 1e9
