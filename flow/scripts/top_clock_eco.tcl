@@ -344,15 +344,15 @@ foreach name $slew_pins_before {
   set cell [get_cells -of_objects $driver]
   set original [get_property $cell ref_name]
   regsub {_ASAP7_75t_L$} $original {} size
-  set index [lsearch -exact $flop_ladder $size]
-  if {$index < 0} {
+  set flop_index [lsearch -exact $flop_ladder $size]
+  if {$flop_index < 0} {
     continue
   }
   set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], $::env(FIX_SETUP_MARGIN))}]
   set current $original
-  while {[lsearch -exact [register_slew_pins] $name] >= 0 && $index + 1 < [llength $flop_ladder]} {
-    incr index
-    replace_cell $cell [lindex [get_lib_cells */[lindex $flop_ladder $index]_ASAP7_75t_L] 0]
+  while {[lsearch -exact [register_slew_pins] $name] >= 0 && $flop_index + 1 < [llength $flop_ladder]} {
+    incr flop_index
+    replace_cell $cell [lindex [get_lib_cells */[lindex $flop_ladder $flop_index]_ASAP7_75t_L] 0]
     if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
       replace_cell $cell [lindex [get_lib_cells */$current] 0]
       break
@@ -524,7 +524,7 @@ foreach net [top_port_guides] {
   }
   dict set nets [$net getName] $net
 }
-utl::info FLW 860 "top clock eco: [llength $buffers] cells added ($index skew buffers, $split_index slew buffers, $delay_cells delay cells), $beside cells beside them, $scan_enable_nets scan-enable nets, [dict size $nets] nets to route"
+utl::info FLW 860 "top clock eco: [llength $buffers] cells placed ($index skew buffers, $split_index slew buffers, $delay_cells delay cells added, $flops_upsized flops upsized), $beside cells beside them, $scan_enable_nets scan-enable nets, [dict size $nets] nets to route"
 
 set handle [open $results/${prefix}_route_args.txt w]
 puts $handle "-output_drc $::env(REPORTS_DIR)/${prefix}_drc.rpt -droute_end_iter 64 -verbose 1"
