@@ -79,7 +79,12 @@ P28   girasol_rtu     clock ECO    -9.7       -37.3        -12.9     0          
 P28   girasol_rtu     6_final      +3.5       0            +2.8      0          0 (signoff)  n/a              top_p28.rst
 P30   rtu_tile        6_final      +15.5      0            +4.6      0          0 (signoff)  6,775            top_p30.rst
 P30   girasol_rtu     5_1_grt      -53.9      -2,826       -68.9     0          n/a          n/a              top_p30.rst
-P30   girasol_rtu     5_4_eco      -0.8       n/a          +0.1      0          n/a          n/a              top_p30.rst
+P30   girasol_rtu     5_4_eco      -0.8       n/a          +0.1      0          0 (router)   n/a              top_p30.rst
+P30   girasol_rtu     5_5_fix      -26.0      n/a          +2.5      0          0 (router)   n/a              top_p30.rst
+P30   girasol_rtu     5_6_fix      +0.6       n/a          +3.5      0          0 (router)   n/a              top_p30.rst
+P30   girasol_rtu     clock ECO    +0.6       n/a          +3.5      0          0 (router)   n/a              top_p30.rst
+P30   girasol_rtu     5_8_fix      +3.6       n/a          -1.7      0          0 (router)   n/a              top_p30.rst
+P30   girasol_rtu     6_final      +3.3       0            +3.5      0          0 (signoff)  9,511            top_p30.rst
 B1    girasol_rtu     RTL bench    n/a        n/a          n/a       n/a        n/a          n/a              throughput.rst
 ====  ==============  ===========  =========  ===========  ========  =========  ===========  ===============  ====================
 
@@ -146,5 +151,8 @@ folder by ``make -j3 top-final`` at 39200e8 (its marker stage from
 687e95a); its tile row is sign-off's whole run, its 5_1_grt row the figures
 after the global-route repair, and its 5_4_eco row the ECO's own view before
 routing (setup after the port captures' clock delay cells, hold after its
-hold rounds); the ECO's routing had not ended when the record was written
+hold rounds) with the router's count after the ECO's routing at ad26422. Its
+5_5_fix, 5_6_fix and 5_8_fix rows are each fix round's extraction of the
+routing before it, its "clock ECO" row that stage's own view on the second
+round's extraction (40ba601), and its 6_final row ``signoff`` on the final stage (drc, lvs and routing pass)
 (``runs/top_p30.rst``).

@@ -14,7 +14,11 @@ databases were lost with the machine that held them. The run was then made
 again whole, tile included, by ``make -j3 top-final`` in an empty build
 folder at 39200e8, which adds a stage for the one router marker that every
 routing of the first attempt left (section 5); that stage's script is the
-one of 687e95a. The tile's RTL and scripts are those of P28.
+one of 687e95a. The tile's RTL and scripts are those of P28. The build
+folder was kept, and the stages from the ECO on were made again by ``make
+-j3 top-final`` from ad26422, which takes the tree's spacing rule off the
+short clock nets where that marker lay (section 6), with the clock ECO of
+40ba601 (section 8).
 
 1 The repair and its bench runs
 ===============================
@@ -160,34 +164,168 @@ It was tried on the first routing of this rebuild (``5_3_fillcell.odb`` and
    scan-enable nets added)      was stopped in the first pass, when the ECO's router
                                 was killed beside it, and has not been run to its end
 
-So whether the move clears the marker is not yet known; the stage's own
-routing in the make chain will show it.
+So whether the move clears the marker is not known. From ad26422 the
+marker does not arise (section 6), and the stage reads a marker file with
+none and writes ``5_route.odb`` unchanged.
 
-6 Where the run stands
-======================
+6 The short clock nets' spacing rule
+====================================
+
+The tree builder gives each root net a non-default rule of double spacing.
+Eight of them, ``clk_regs_0`` to ``clk_regs_7``, join two abutting cells of
+the clock column (``clk_chain_N_7`` to ``clkbuf_0_clk_regs_N``): their
+cells span 1.19 to 1.94 um. The marker lay in the 3-site gap between the
+two cells of ``clk_regs_2``, 9 nm from the VSS rail, where the doubled
+spacing leaves the router no legal M2 path to the buffer's input. A net this
+short has no neighbour to couple with. From ad26422 the ECO stage takes the
+rule off every net whose cells lie within 3 um (FLW-0933: those eight; the
+next shortest rule net spans 38.5 um), before the whole top is routed again.
 
 .. code-block:: text
 
-   rtu_tile     synthesis to the three views          15:11 to 16:16
+   ECO session (ad26422)         21:51 to 22:00; the figures of section 4
+   ECO routing (14 threads)      22:00 to 23:11; 34,558, 6,924, 5,842, 325,
+                                 20, 1, 1 and 0 violations after its eight
+                                 iterations
+
+The routing ended clean in its eighth iteration. In P30's earlier routings
+it stopped at 1 and ran on to the 64th.
+
+7 Fix rounds
+============
+
+.. code-block:: text
+
+   fix 1   before                 setup -26.0 ps, hold +2.5 ps, 8 slew and capacitance misses
+           hold cells downsized   34 in 46 steps, setup -7.2 ps
+           slew repair            8 to 7 misses, 3 drivers stepped up (wire15145 and
+                                  wire2917 to BUFx24, quadrants[1].u_gather/_675_ to INVx2)
+           hold rounds            3 delay cells, none at tile input pins, hold +3.6 ps
+           after repair           setup +3.1 ps, hold +3.6 ps, 43 cells changed, 1,008 nets
+           routing                23:19 to 23:57, one try, 0 violations
+   fix 2   before                 setup +0.6 ps, hold +3.5 ps, 5 slew and capacitance misses
+           hold cells downsized   2 in 2 steps
+           slew repair            5 to 5, no driver to step up
+           after repair           setup +3.3 ps, hold +3.5 ps, 3 cells changed, 501 nets
+           routing                00:01 to 00:49, one try, 0 violations
+
+The five misses that both rounds leave are at SS on nets driven by scan
+flops, which the fix steps up only when they are buffers or inverters:
+``u_result_drain/u_port/out_data[28]`` (SDFHx1; its QN 334.0 ps, and its
+loads ``u_result_drain/buffer[38]/SI`` 344.4 ps, ``_447_/A`` and ``_736_/A``
+334.2 ps, limit 320 ps) and ``u_result_drain/buffer[21]/SI`` 325.0 ps,
+behind ``quadrants[1].u_broadcast/tile_node_planes[142]`` (SDFHx1), read in
+an own session on the first round's routing with the second round's
+extraction.
+
+8 Clock ECO
+===========
+
+The clock ECO (``top_clock_eco.tcl``) was written for P28's layout. Run in
+own sessions on the first round's routing with the second round's
+extraction before the make chain reached it, it showed two faults, and the
+five flop-driven slew misses of section 7 were left to it:
+
+.. code-block:: text
+
+   useful skew   P28's move of u_reset_sync/stage[1] stopped the stage (FLW-0857,
+                 launch hold -5.9 ps); here its launched paths meet setup by
+                 +687.6 ps. From bd207cd a register moves only where they miss
+                 the setup margin.
+   hold part     the session crashed (segmentation fault) after its first delay
+                 cell, on reading the next path object, which the insertion had
+                 freed; P28 needed no delay cell there. From fa9816c the
+                 endpoints are read before the first insertion.
+   flop slew     from 2005bdc a third part steps a scan flop that drives a slew
+                 or capacitance miss up the SDFH sizes (x1 to x4, the same pins).
+
+The stage then ran in the make chain (40ba601) on the second round's
+routing, 00:50 to 00:53:
+
+.. code-block:: text
+
+   useful skew   u_reset_sync/stage[1] keeps its leaf (launch setup +687.5 ps)
+   clock slew    3 reg_clk pins at 60.1 to 60.8 ps at SS (u_reg_port/request_address
+                 [8], [11], [12]) moved to clock_split_0 (BUFx8) on clknet_2_1_0_reg_clk
+   flop slew     out_data[28] and tile_node_planes[142] to SDFHx2; 5 misses to 0
+   hold          2 HB1 cells (request_address[15] and [1] SI), hold -4.2 to +3.5 ps
+   after         setup +3.6 ps, hold +3.5 ps (new connections without wires);
+                 5 cells placed, 54 beside them, 559 nets to route
+
+9 Third fix round and final stage
+=================================
+
+.. code-block:: text
+
+   clock ECO routing   00:55 to 01:42, one try, 0 violations
+   fix 3   before      setup +3.6 ps, hold -1.7 ps, 0 slew and capacitance misses
+           hold        1 delay cell, none at tile input pins, hold +3.5 ps
+           after       setup +3.6 ps, hold +3.5 ps, 1 cell changed, 421 nets
+           routing     01:50 to 02:30
+
+The upsized flops leave no slew or capacitance miss at SS in the flow's own
+extraction.
+
+``signoff run signoff/girasol_rtu.toml -j 14`` at 40ba601 on the final
+database, from 02:39, with the tile's own run of the first day in place:
+
+.. code-block:: text
+
+   slack        PASS 36 of 36: setup +3.3 ps at SS (func), +88.5 ps at TT,
+                +130.8 ps at FF; hold +3.5 ps at FF, +10.3 ps at TT, +18.6 ps at
+                SS (func and shift); shift setup +2,024.8 ps at SS
+   electrical   FAIL, only because its pending row (P28's wire2621/A) had
+                nothing left to hold: "nothing fails under the pending row
+                girasol_rtu:electrical: remove the row". No slew, capacitance
+                or fanout pin fails. The row is removed, and ``signoff run
+                --only electrical`` with its own folder then read PASS, 13 of 13
+   clocks       PASS 16 of 16
+   gatesim      PASS 24 of 24 (the routed netlist; the bench runs reset_access
+                and reset_request among them)
+   ir           PASS (estimate: the SRAM's power is its typical Liberty's)
+   passed       lock, size, placement, design, structure, bench (16 of 16),
+                coverage, equiv, crossings, grid, macros, parasitics, corners,
+                power, rtl, mutants, lvs, exceptions, constrained, sdc, routing
+   drc          PASS 3 of 3 (3,725 s; the deck ran on 518 of the die's 2,590
+                windows, as signoff draws them)
+   levels       PASS 1 of 1
+   record       FAIL 20 of 22: power_mw 317.87 against the recorded 41.908 and
+                excepted_endpoints 10,836 against 10,824; runs/signoff.csv holds
+                P28's figures (its 41.9 mW came from the race of section 10 of
+                runs/top_p28.rst), and this run was not made with --record
+   goals        open: bench_tests_per_cycle 15.993 (pending)
+   verdict      SIGNOFF FAIL girasol_rtu: 27 passed; failed: electrical, record;
+                open: goals
+
+The project's own checks on the routed netlists (``make signoff-own``,
+beside sign-off): timing models (6 models, 19,338 arcs, worst
+-10.70 ps, clock to output of girasol_rtu at FF), fourstate (RTL and
+netlists), vt (girasol_rtu 1.2% SLVT), regfile (+142.8 ps), scan (17
+chains, 89,188 of 89,188 flops, and the tile's 4,976) and idle power (9.6%,
+28.53 of 297.10 mW; 10.5% with the stack SRAM, estimate) pass. Flat timing
+had not ended when this record was written.
+
+10 Where the run stands
+=======================
+
+.. code-block:: text
+
+   rtu_tile     synthesis to the three views          15:11 to 16:16 (first day)
                 sign-off (4 cores)                    16:26 to about 17:05, SIGNOFF PASS
    girasol_rtu  synthesis to placement                15:20 to 15:30
                 tree stage                            15:30 to 15:45
                 global route and its repair           15:45 to 16:28
                 detailed route (14 threads)           16:28 to 18:05
-                ECO repair session                    18:05 to 18:11
-                ECO routing, first start              18:41, killed for memory about 19:30
-                ECO routing, second start (alone)     19:44; at 20:45 in its third pass,
-                                                      34,574 and 6,991 violations after
-                                                      the first two
+                ECO session and routing (ad26422)     21:51 to 23:11
+                fix rounds 1 and 2                    23:11 to 00:49
+                clock ECO (40ba601)                   00:49 to 01:42
+                fix round 3                           01:42 to 02:30
+                final stage                           02:30 to 02:39
+                sign-off (14 cores)                   02:39 to 03:41
 
-When this record was written, the fix rounds, the clock ECO, the marker
-stage and the final stage had not run, so the re-laid-out top has not been
-through ``signoff``, and the bench runs ``reset_access`` and
-``reset_request`` have not been simulated on its routed netlist. Its stages
-are made by ``make -j3 top-final`` from the committed files; the rest of
-the chain took about four hours in P28 (ECO routing 55 min, each fix round
-about 40 min, the clock ECO 52 min, the final stage 8 min).
-
-Each routing that keeps the marker runs all 64 of the router's iterations,
-about 12 minutes here. Moving the nudge ahead of the ECO's whole-top
-routing would spare that in every later round; it is not done.
+Every check of ``signoff`` passes on the final top but two. electrical
+failed only on its stale pending row, which is removed (it passes alone
+without it). record fails because runs/signoff.csv holds P28's figures. The
+throughput goal stays open. A whole ``signoff`` run with the row removed and
+``--record`` (about an hour) is what would give the top its verdict; it has
+not been run.
